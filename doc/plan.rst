@@ -1,0 +1,378 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst
+.. Cloncurry-SOVA block specification and plan
+.. ----------------------------------------------------------------------------
+
+==============================================
+Cloncurry-SOVA soft-output Viterbi detector
+==============================================
+
+1 Design
+========
+
+Cloncurry-SOVA is the soft-output Viterbi detector and parity postprocessor of
+an archival optical drive's read channel. It takes two 8-bit equalized samples
+per core cycle, detects the channel bits on a PR(1,2,2,2,1) trellis with a
+d=1 run-length limit, gives each bit a 5-bit reliability, corrects each
+128-bit block with its 4-bit parity and delivers two corrected bits per cycle.
+At 140 MHz this is 280 Mbit/s with no stall and no back pressure. A
+byte-wide register ring on its own 25 MHz clock holds the configuration and
+the error counters. The block is hardened flat on IHP SG13G2.
+
+The reference model ``model/cloncurry_sova_model.py`` implements every rule
+of this document bit for bit. Where the two differ, this document is wrong
+and is corrected.
+
+The units, in the order of the data flow, are listed in the following table.
+
+=====================  ====================================================
+Module                 Work per core cycle
+=====================  ====================================================
+branch_metric          port registers, 18 squared errors, 26 branch sums,
+                       22 branch differences
+add_compare_select     one radix-4 step over 10 states, 20 decisions and
+                       20 metric differences
+early_decision         best-state pick, register exchange, early bits
+survivor_memory        framing, bank writes and rotation, trace-forward
+                       training, pre-roll tracker
+reliability_update     traceback, U competitor tracers, two min trees
+parity_postprocessor   reorder buffer, block analysis, flip-set search,
+                       output
+register_ring          ring node, configuration, counters, crossings
+=====================  ====================================================
+
+2 Trellis
+=========
+
+2.1 Bits and samples
+--------------------
+
+Channel bits are NRZ bits :math:`a_t \in \{0,1\}`, numbered from 0 at the
+first bit after reset. For the target the bit is taken as
+:math:`x_t = 2a_t - 1`. The ideal sample is
+
+.. math:: y_t = x_{t-4} + 2x_{t-3} + 2x_{t-2} + 2x_{t-1} + x_t
+
+which takes the nine values -8, -6, ..., 8. Sample pair *n* carries
+:math:`y_{2n}` on ``sample_0`` and :math:`y_{2n+1}` on ``sample_1``. The
+ideal sample value, the target, is :math:`T = 14 y_t` (-112 to 112). Samples
+are 8-bit two's complement (-128 to 127).
+
+2.2 States
+----------
+
+A state holds the four newest bits :math:`(a_{t-3}, a_{t-2}, a_{t-1}, a_t)`,
+written oldest first. The d=1 limit forbids the patterns 010 and 101, which
+leaves the ten states of the following table. A state's index is its position
+in this table, and every tie rule below uses it.
+
+=====  ======  ===========================  ==========
+Index  State   Radix-2 predecessors         Note
+=====  ======  ===========================  ==========
+0      0000    0000, 1000
+1      0001    0000, 1000
+2      0011    0001, 1001
+3      0110    0011                         single
+4      0111    0011                         single
+5      1000    1100                         single
+6      1001    1100                         single
+7      1100    0110, 1110
+8      1110    0111, 1111
+9      1111    0111, 1111
+=====  ======  ===========================  ==========
+
+A radix-2 step goes from state :math:`(a_{t-4}, a_{t-3}, a_{t-2}, a_{t-1})`
+at time *t*-1 to :math:`(a_{t-3}, a_{t-2}, a_{t-1}, a_t)` at time *t*, and its
+branch output is :math:`y_t` computed from the five bits. The two possible
+predecessors of a state differ only in their oldest bit. The decision bit of
+a state at time *t* is the oldest bit :math:`a_{t-4}` of the predecessor that
+its survivor comes from. Four states (0110, 0111, 1000, 1001) have a single
+predecessor; their decision bit is fixed at that predecessor's oldest bit
+(0, 0, 1, 1) and their metric difference is stored as 31.
+
+Radix-4 step *n* takes the trellis from time :math:`2n-1` to :math:`2n+1`,
+through the intermediate time :math:`2n`, using sample pair *n*. Survivor
+word *n* holds its decisions and differences, and the bits of step *n* are
+:math:`a_{2n}` and :math:`a_{2n+1}`, the newest bits of the states at times
+2n and 2n+1.
+
+3 Branch metrics
+================
+
+For each sample *s* and each ideal value *y* the error is :math:`e = s - 14y`
+and the branch metric is
+
+.. math:: b = \min(63, \lfloor e^2 / 32 \rfloor)
+
+so the squared error is truncated, not rounded, and saturates at 63 (at
+:math:`|e| \ge 46`). The two-step branch sum of a radix-4 candidate is the
+branch metric of its intermediate branch on ``sample_0`` plus that of its
+final branch on ``sample_1`` (0 to 126, 7 bits). Branch differences between
+candidates are formed from these sums.
+
+4 Add-compare-select
+====================
+
+4.1 Metrics
+-----------
+
+Path metrics are 12-bit unsigned values taken modulo 4096. They are 0 for
+every state after reset. Metric *A* is smaller than metric *B* when
+:math:`(A - B) \bmod 4096 \ge 2048`; they are equal when :math:`A = B`. The
+difference of two metrics is :math:`D = (A - B) \bmod 4096` read as a 12-bit
+signed number. Because every state reaches every other within 6 radix-2
+steps, the spread of the metrics stays below 6 x 63 = 378, far inside the
+range of the modulo compare, and no normalization is needed.
+
+4.2 Step rule
+-------------
+
+A radix-4 step is computed as one flattened compare over the 2 or 3
+candidates of each state, but its result is defined as two radix-2 steps:
+
+1. Intermediate step, for every state *p* at time 2n: each predecessor *q*
+   gives the candidate :math:`M(q) + b_0(q \to p)`. The smaller candidate
+   wins. On equal candidates the predecessor whose oldest bit is 0 wins. The
+   decision bit is the winner's oldest bit, the intermediate metric is the
+   winner's candidate, and the intermediate difference is
+   :math:`\min(31, |D|)` with *D* the difference of the candidate with oldest
+   bit 0 minus the one with oldest bit 1.
+2. Final step, for every state *s* at time 2n+1: the same rule on the
+   intermediate metrics plus the final branch metric :math:`b_1(p \to s)`.
+   The winner's candidate is the new metric.
+
+A single-predecessor state takes its only candidate, its fixed decision bit
+and the difference 31. The flattened compare gives exactly this result
+because it compares the same modulo sums with the same priorities; its loop
+holds one carry chain per candidate pair (metric difference plus branch
+difference) ahead of the select.
+
+4.3 Survivor word
+-----------------
+
+Every radix-4 step produces one 128-bit survivor word. Fields by bit are
+listed in the following table; a per-state field is indexed by the state
+index of section 2.2, state *i* at the lowest bits first.
+
+=========  ======================================================
+Bits       Field
+=========  ======================================================
+9:0        intermediate decision bits, state *i* at bit *i*
+19:10      final decision bits
+69:20      intermediate differences, state *i* at 20+5i
+119:70     final differences, state *i* at 70+5i
+125:120    position of the step in its block (0 to 63)
+126        framed
+127        restart
+=========  ======================================================
+
+Bits 63:0 go to the ``bankN_low`` macro and bits 127:64 to ``bankN_high``.
+
+5 Early decisions
+=================
+
+Each state keeps, by register exchange, the four bits of steps *k*-3 and
+*k*-2 of its survivor path at step *k*; with the state's own four bits this
+gives the path over steps *k*-3 to *k*. The best state at step *k* is the
+state with the smallest metric, ties going to the lowest index. The early
+bits of step *n* are the two oldest bits (step *n*) of the best state's path
+at step *n*+3. Early bits are output for every step from step 0 on,
+``early_bits[0]`` being :math:`a_{2n}`. The early-decision latency of step
+*n* is the number of core cycles from the cycle in which sample pair *n* is
+at the ports to the cycle in which ``early_valid`` carries its bits.
+
+6 Survivor memory
+=================
+
+6.1 Segments and banks
+----------------------
+
+The stream is cut into segments of :math:`S = 256 - U/2` steps; segment *m*
+holds steps *mS* to *mS+S-1*. U is the reliability window in bits and is a
+multiple of 4 from 16 to 32, so S is even and every segment starts on an
+even step. Segment *m* is written to bank *m* mod 3 at addresses 0 to S-1
+(step *mS+c* at address *c*). The first U/2 steps of segment *m+1* are also
+written to bank *m* mod 3 at addresses S to 255. A bank is two 256x64
+single-port macros at one address.
+
+In the core cycles of the writer's period *m+1* (while segment *m+1* is
+written), the bank of segment *m* receives the copy, and then the pre-roll
+tracker reads it; in period *m+2* the decoder reads it from address S-1 down
+to 0; in period *m+3* it is written again. Every bank therefore has one role
+in each period.
+
+6.2 Training
+------------
+
+Let :math:`W_m = (m+1)S + U/2 - 1`, the last copied step. The start state
+:math:`\sigma_m` of segment *m*'s traceback is the state at time
+:math:`2W_m+1` on the survivor path of the best state (section 5) at step
+:math:`W_m + 128`. The hardware finds it by trace-forward: at time
+:math:`2W_m+1` each state's tag is set to its own index, and at every later
+radix-4 step a state's tag becomes the tag of the state at time 2n-1 that its
+survivor comes from. After step :math:`W_m + 128` the tag of the best state
+is :math:`\sigma_m`.
+
+6.3 Pre-roll and written flags
+------------------------------
+
+From :math:`\sigma_m` the pre-roll tracker traces the path back through
+addresses 255 down to S of bank *m* mod 3 (steps :math:`W_m` down to
+:math:`(m+1)S`), starts the competitors of those steps (section 7) and hands
+the path state at time :math:`2(m+1)S - 1` and the U competitors to the
+decoder, which continues with segment *m* at address S-1.
+
+Each bank has a written flag, cleared by the core reset and set when all of
+its S steps have been written. The pre-roll and the decoder work only on a
+flagged bank, the framing bits read from an unflagged bank are taken as 0,
+and nothing of a bank written before the reset reaches the output.
+
+7 Reliability update
+====================
+
+7.1 Path and competitors
+------------------------
+
+Segment *m*'s path is the traceback from :math:`\sigma_m` at time
+:math:`2W_m+1`: at each word, the final decision of the path state gives the
+state at time 2n, and the intermediate decision of that state gives the
+state at time 2n-1. The decoded bits of step *n* are the newest bits of the
+path states at times 2n and 2n+1.
+
+Each word *n* on the path starts two competitors:
+
+* the final competitor, from the path state *s* at time 2n+1: the
+  predecessor of *s* that was not chosen, with the difference
+  :math:`\Delta_f(s)`. It is at time 2n, so on entry it is stepped once more
+  through word *n*'s intermediate decision of that predecessor, to time 2n-1;
+* the intermediate competitor, from the path state *p* at time 2n: the
+  predecessor of *p* that was not chosen, at time 2n-1, with the difference
+  :math:`\Delta_i(p)`.
+
+A single-predecessor state starts no competitor (its difference is 31,
+which cannot lower a reliability). Both competitors of word *n* enter the
+tracer array at the word boundary, at time 2n-1, and are stepped back one
+word per cycle through words *n*-1 down to *n*-U/2 by the stored decisions,
+like the path. At each of these words each competitor is compared with the
+path on the word's two bits.
+
+7.2 Reliability
+---------------
+
+The reliability of a path bit in word *k* is the smallest difference among
+the competitors from words *k*+1 to *k*+U/2 whose bit at that position
+differs from the path's, and 31 where none differs.
+
+7.3 Worked example
+------------------
+
+Take U = 24 and word n = 100, whose bits are :math:`a_{200}` and
+:math:`a_{201}`. Let the path state at time 201 be 0011, with final
+decision 0, so the path is at 0001 at time 200; and let the intermediate
+decision of 0001 be 1, so the path is at 1000 at time 199.
+
+* The final competitor is 1001 at time 200, with :math:`\Delta_f(0011)`.
+  On entry it is stepped through word 100's intermediate decision of 1001
+  (a single-predecessor state, fixed decision 1) to 1100 at time 199.
+* The intermediate competitor is 0000 at time 199, with
+  :math:`\Delta_i(0001)`.
+
+Both are then compared on words 99 down to 88, bits :math:`a_{199}` down to
+:math:`a_{176}`: 24 bits each. The bits of word 100 itself are never
+compared, because a competitor shares the newest three bits of the state it
+leaves. The final competitor first can differ at :math:`a_{197}` (the oldest
+bit of 1001 against 0001) and the intermediate one at :math:`a_{196}` (the oldest bit of 0000
+against 1000).
+
+8 Block framing
+===============
+
+A block is 64 steps (128 bits). Framing runs forward at the survivor writer.
+A sync mark given with sample pair *n* says that bit :math:`a_{2n}` is the
+first bit of a block, so word *n* has position 0. Before the first accepted
+mark after reset every word is unframed. Afterwards each word's position is
+the previous word's plus one, modulo 64. A mark on a word whose position
+would be 0 changes nothing. A mark on any other word (an early or late mark)
+restarts framing: the word gets position 0 and the restart flag, and one
+sync fault is counted. The block that the restart cuts short leaves
+uncorrected with ``decoded_block_failed``. A missing mark changes nothing,
+because framing continues on the grid.
+
+Marks are ignored after a core reset until the core has received and applied
+the configuration from the ring (section 10), so that every block is
+decoded with the programmed configuration.
+
+9 Parity postprocessor
+======================
+
+9.1 Block analysis
+------------------
+
+The decoded steps arrive newest first by segment. They are written to the
+reorder buffer (two 256x32 two-port macros, two steps to a 32-bit word, 1,024
+steps) and read back in forward order twice: once to analyse each block and
+once to output it. A block is a run of framed steps that starts at position
+0 and ends at position 63 or at the step before a restart. A block of fewer
+than 64 steps is failed and is not corrected.
+
+In a full block, bit :math:`a_{2\cdot pos+j}` of the step at position *pos*
+(*j* = 0 for the earlier bit) has block position :math:`p = 2\,pos + j`. The
+syndrome is the remainder of :math:`\sum_p a_p x^{127-p}` by
+:math:`x^4 + x + 1`; zero means no error. A transmitted block is a multiple
+of :math:`x^4 + x + 1`.
+
+9.2 Flip-set search
+-------------------
+
+The list holds the eight block positions with the smallest pairs
+(reliability, *p*), ordered by that pair; its entries have ranks 0 to 7. A
+flip set is a set of 1 to *F* list entries, where *F* is the configured
+largest flip set (0 to 3, 3 after reset), so there are at most 92 sets. A set
+clears the syndrome when the sum of :math:`x^{127-p} \bmod (x^4+x+1)` over
+its positions equals the syndrome. Among the sets that clear it, the one
+with the smallest sum of reliabilities is chosen; on equal sums the smaller
+set, then the set whose ranks, in ascending order, come first
+lexicographically. Its bits are inverted and the block is marked corrected.
+If no set clears the syndrome, or *F* is 0, the block is marked failed and
+left as decoded. Reliabilities are output as decoded, also for inverted
+bits. Flipped bits are not checked against the run-length limit.
+
+9.3 Output
+----------
+
+Every framed step is output once, in forward order, one step per core cycle,
+with ``decoded_valid``. ``decoded_bits[0]`` and ``decoded_reliability_0``
+belong to the earlier bit. ``decoded_block_start`` marks position 0, and
+``decoded_block_corrected`` and ``decoded_block_failed`` are asserted with
+every step of a corrected or failed block. The configuration that a block
+uses is the one applied in the core when its analysis begins, so a change
+takes effect at one block boundary in forward order.
+
+10 Configuration, resets and clock domains
+==========================================
+
+The register ring, its frames and its registers are specified in the
+interface document. Configuration is written in the ring domain and copied
+into the core by a toggle handshake. After either reset ends, the ring node
+sends the whole configuration again.
+
+Both resets are low active, asserted asynchronously and released through a
+two-stage reset synchronizer in their own domain. Let E1 be the first rising
+edge of ``core_clk`` at which ``core_rst_n`` is high. The synchronized core
+reset releases after E2, and the sample pair at the ports at E3 is step 0, the
+first step after reset. Samples at earlier edges are not used. While the core
+is in reset the sample port accepts nothing, ``early_valid`` and
+``decoded_valid`` are 0 and every core counter is cleared.
+
+(Reset behaviour by register, counter and port: to be completed with the
+register ring.)
+
+11 Sizes, latencies and margins
+===============================
+
+(To be completed from the first synthesis and the RTL.)
+
+12 Floorplan and clocking
+=========================
+
+(To be completed from the flow.)
