@@ -118,7 +118,8 @@ candidates are formed from these sums.
 
 Path metrics are 12-bit unsigned values taken modulo 4096. They are 0 for
 every state after reset. Metric *A* is smaller than metric *B* when
-:math:`(A - B) \bmod 4096 \ge 2048`; they are equal when :math:`A = B`. The
+:math:`(A - B) \bmod 4096 \ge 2048` (the value 2048 itself never occurs,
+because of the spread bound below); they are equal when :math:`A = B`. The
 difference of two metrics is :math:`D = (A - B) \bmod 4096` read as a 12-bit
 signed number. Because every state reaches every other within 6 radix-2
 steps, the spread of the metrics stays below 6 x 63 = 378, far inside the
@@ -294,7 +295,9 @@ mark after reset every word is unframed. Afterwards each word's position is
 the previous word's plus one, modulo 64. A mark on a word whose position
 would be 0 changes nothing. A mark on any other word (an early or late mark)
 restarts framing: the word gets position 0 and the restart flag, and one
-sync fault is counted. The block that the restart cuts short leaves
+sync fault is counted when the word is written. The first accepted mark
+after reset starts framing with position 0 and no restart flag, and is no
+sync fault. The block that the restart cuts short leaves
 uncorrected with ``decoded_block_failed``. A missing mark changes nothing,
 because framing continues on the grid.
 
@@ -333,8 +336,9 @@ its positions equals the syndrome. Among the sets that clear it, the one
 with the smallest sum of reliabilities is chosen; on equal sums the smaller
 set, then the set whose ranks, in ascending order, come first
 lexicographically. Its bits are inverted and the block is marked corrected.
-If no set clears the syndrome, or *F* is 0, the block is marked failed and
-left as decoded. Reliabilities are output as decoded, also for inverted
+If the syndrome is not zero and no set clears it, or *F* is 0, the block is
+marked failed and left as decoded. A block with a zero syndrome is neither
+corrected nor failed. Reliabilities are output as decoded, also for inverted
 bits. Flipped bits are not checked against the run-length limit.
 
 9.3 Output
@@ -364,8 +368,71 @@ first step after reset. Samples at earlier edges are not used. While the core
 is in reset the sample port accepts nothing, ``early_valid`` and
 ``decoded_valid`` are 0 and every core counter is cleared.
 
-(Reset behaviour by register, counter and port: to be completed with the
-register ring.)
+A reset of one domain alone acts on the registers, counters and ports of the
+block as the following table shows. The ring cycles in which the node takes
+its first byte after a ring reset, and those in which it refuses core
+registers around a core reset, are given in the interface document,
+section 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Register, counter or port
+     - Core reset alone
+     - Ring reset alone
+   * - Sample port
+     - accepts nothing; step 0 is the pair at E3
+     - unaffected
+   * - ``early_valid``, ``decoded_valid``
+     - 0 until the steps after reset reach them
+     - unaffected
+   * - Path metrics
+     - 0 for every state
+     - unaffected
+   * - Survivor banks
+     - written flags cleared; contents kept but never used
+     - unaffected
+   * - Block framing
+     - unframed; marks ignored until the configuration is applied, then
+       framing starts at the first accepted mark
+     - unaffected
+   * - Reorder buffer
+     - slots written before the reset are never read
+     - unaffected
+   * - Event counters (blocks, corrected, failed, sync faults)
+     - cleared
+     - keep counting
+   * - Counter hold registers
+     - unchanged (no reset)
+     - unchanged (no reset)
+   * - Applied largest flip set
+     - 3 until the resent CONTROL value is applied
+     - kept until the resent value, CONTROL's reset value 3, is applied
+   * - Framing enable
+     - 0 until the resent configuration is applied
+     - unchanged
+   * - CONTROL register
+     - unchanged and accessible
+     - 3
+   * - STATUS register
+     - core-in-reset bit set; capture-pending bit cleared
+     - capture-pending bit cleared
+   * - Capture request in flight
+     - cancelled
+     - cancelled
+   * - Configuration transfer in flight
+     - abandoned; the whole configuration is sent again
+     - the captured word is discarded when the reset asserts before the
+       second core edge after its capture; the whole configuration is sent
+       again
+   * - Ring ports
+     - unaffected; frames for other nodes pass
+     - ``ring_out_valid`` 0 and ``ring_out_data`` 0x00; input bytes are
+       dropped
+   * - Core registers on the ring (CAPTURE, held counters)
+     - refused
+     - not reachable while the ring is in reset
 
 11 Sizes, latencies and margins
 ===============================
