@@ -24,38 +24,6 @@ module branch_metric
 
   localparam int LEVELS = 9;
 
-  function automatic logic [3:0] state_code(int index);
-    return STATE_CODE[index];
-  endfunction
-
-  // Code of the predecessor with the given oldest bit
-  function automatic logic [3:0] predecessor_code(int state, int oldest);
-    logic [3:0] code;
-    code = state_code(state);
-    return {1'(oldest), code[3:1]};
-  endfunction
-
-  function automatic int state_index(logic [3:0] code);
-    int index;
-    index = STATES;
-    for (int i = 0; i < STATES; i++) begin
-      if (state_code(i) == code) begin
-        index = i;
-      end
-    end
-    return index;
-  endfunction
-
-  // Oldest bit of the predecessor of a single-predecessor state
-  function automatic int single_older_bit(int state);
-    return (state_index(predecessor_code(state, 0)) < STATES) ? 0 : 1;
-  endfunction
-
-  function automatic bit has_two_predecessors(int state);
-    return (state_index(predecessor_code(state, 0)) < STATES) &&
-           (state_index(predecessor_code(state, 1)) < STATES);
-  endfunction
-
   // Ideal sample level (0 to 8) of five bits, oldest bit at [4]
   function automatic int target_level(logic [4:0] bits);
     return int'(bits[4]) + 2 * (int'(bits[3]) + int'(bits[2]) + int'(bits[1])) + int'(bits[0]);

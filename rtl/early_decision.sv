@@ -18,30 +18,8 @@ module early_decision
 );
 
   // ---------------------------------------------------------------------------
-  // Trellis tables
+  // Modulo compare
   // ---------------------------------------------------------------------------
-
-  function automatic logic [3:0] state_code(int index);
-    return STATE_CODE[index];
-  endfunction
-
-  // Code of the predecessor with the given oldest bit
-  function automatic logic [3:0] predecessor_code(int state, int oldest);
-    logic [3:0] code;
-    code = state_code(state);
-    return {1'(oldest), code[3:1]};
-  endfunction
-
-  function automatic int state_index(logic [3:0] code);
-    int index;
-    index = STATES;
-    for (int i = 0; i < STATES; i++) begin
-      if (state_code(i) == code) begin
-        index = i;
-      end
-    end
-    return index;
-  endfunction
 
   // The higher-indexed side wins only when its metric is strictly smaller
   // in the modulo order.
