@@ -21,7 +21,9 @@ BLOCK_BITS      = 128
 TRAINING_STEPS  = 128
 LIST_LENGTH     = 8
 MAX_FLIPS_RESET = 3
-DEFAULT_U       = 24
+# Equal to U in rtl/cloncurry_sova_pkg.sv; the testbench checks that the
+# generated cases agree with the design.
+DEFAULT_U       = 32
 
 
 def segment_steps(window):

@@ -6,7 +6,7 @@
 package cloncurry_sova_pkg;
 
   // Sizes
-  localparam int U              = 24;
+  localparam int U              = 32;
   localparam int S              = 256 - U / 2;
   localparam int STATES         = 10;
   localparam int METRIC_BITS    = 12;

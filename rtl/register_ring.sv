@@ -92,6 +92,15 @@ module register_ring
     .data_out (ring_ready)
   );
 
+  // Gates of registers with a reset stay open during reset. A simulation that
+  // starts with the reset already low sees no reset edge, and the registers
+  // then take their reset values at the clock edges instead.
+  logic ring_in_reset;
+  logic core_in_reset;
+
+  assign ring_in_reset = ~ring_rst_sync_n;
+  assign core_in_reset = ~core_rst_sync_n;
+
   // ---------------------------------------------------------------------------
   // Ring domain: frame tracking
   // ---------------------------------------------------------------------------
@@ -126,7 +135,7 @@ module register_ring
 
   clock_gate u_header_gate (
     .clk         (ring_clk),
-    .enable      (header_byte),
+    .enable      (header_byte | ring_in_reset),
     .test_enable (scan_en),
     .gated_clk   (header_clk)
   );
@@ -147,7 +156,7 @@ module register_ring
 
   clock_gate u_address_gate (
     .clk         (ring_clk),
-    .enable      (address_byte & frame_for_node),
+    .enable      ((address_byte & frame_for_node) | ring_in_reset),
     .test_enable (scan_en),
     .gated_clk   (address_clk)
   );
@@ -266,7 +275,7 @@ module register_ring
 
   clock_gate u_data_gate (
     .clk         (ring_clk),
-    .enable      (data_byte & frame_for_node),
+    .enable      ((data_byte & frame_for_node) | ring_in_reset),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
@@ -322,7 +331,7 @@ module register_ring
 
   clock_gate u_control_gate (
     .clk         (ring_clk),
-    .enable      (control_write),
+    .enable      (control_write | ring_in_reset),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
@@ -359,7 +368,7 @@ module register_ring
 
   clock_gate u_transfer_gate (
     .clk         (ring_clk),
-    .enable      (transfer_start),
+    .enable      (transfer_start | ring_in_reset),
     .test_enable (scan_en),
     .gated_clk   (transfer_clk)
   );
@@ -473,7 +482,7 @@ module register_ring
 
   clock_gate u_configuration_gate (
     .clk         (core_clk),
-    .enable      (config_apply),
+    .enable      (config_apply | core_in_reset),
     .test_enable (scan_en),
     .gated_clk   (configuration_clk)
   );
@@ -505,7 +514,7 @@ module register_ring
 
     clock_gate u_counter_gate (
       .clk         (core_clk),
-      .enable      (count_pulse[i]),
+      .enable      (count_pulse[i] | core_in_reset),
       .test_enable (scan_en),
       .gated_clk   (counter_clk)
     );
