@@ -407,9 +407,9 @@ def case_core_reset(rng):
 
 
 def case_ring_reset(rng):
-    # A ring reset returns CONTROL to its reset value, which is then sent to
-    # the core again, so this case runs with the reset value throughout.
-    result = case_failed_blocks(rng, steps=10000, max_flips=3, patterns=THREE_FLIP_PATTERNS)
+    # A ring reset returns CONTROL to 3 and sends it to the core until the
+    # testbench writes 2 again, so blocks near the reset may use either value.
+    result = case_failed_blocks(rng, steps=10000, max_flips=2, patterns=THREE_FLIP_PATTERNS)
     result["ring_reset_step"] = 5000
     return result
 
