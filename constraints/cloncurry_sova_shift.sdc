@@ -1,0 +1,90 @@
+# -----------------------------------------------------------------------------
+# cloncurry_sova_shift.sdc
+# Scan shift mode constraints
+# -----------------------------------------------------------------------------
+
+# ---------------------------------------------------------------- Clocks ------
+# Both clocks come from their pins at the tester's 25 MHz.
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 0.2  [get_clocks core_clk]
+set_clock_uncertainty -setup 0.8  [get_clocks ring_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks {core_clk ring_clk}]
+
+# ---------------------------------------------------------------- Mode --------
+# Scan enable held high: every scan flop shifts from its chain neighbour.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode held high: the reset pins bypass the reset synchronizers.
+set_case_analysis 1 [get_ports test_mode]
+
+# ---------------------------------------------------------------- Electrical --
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# ---------------------------------------------------------------- Derating ----
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# Port delays count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival core_clk]
+set ring_reference [at_mean_arrival ring_clk]
+
+# ---------------------------------------------------------------- Scan ports --
+# A quarter of the shift period for the tester on each side. Chains 0 to 6
+# run on core_clk, chain 7 on ring_clk.
+set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay  {*}$core_reference -max 10.0 $core_scan_inputs
+set_input_delay  {*}$core_reference -min 0.0  $core_scan_inputs
+set_output_delay {*}$core_reference -max 10.0 $core_scan_outputs
+set_output_delay {*}$core_reference -min 0.0  $core_scan_outputs
+set_input_delay  {*}$ring_reference -max 10.0 [get_ports {scan_in[7]}]
+set_input_delay  {*}$ring_reference -min 0.0  [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_reference -max 10.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_reference -min 0.0  [get_ports {scan_out[7]}]
+
+# ---------------------------------------------------------------- core_clk ----
+# Functional ports keep their function-mode budgets so that every path into
+# and out of the block stays timed while shifting.
+set sample_ports [get_ports {sample_0[*] sample_1[*] sample_sync}]
+set_input_delay {*}$core_reference -max 4.64 $sample_ports
+set_input_delay {*}$core_reference -min 0.0  $sample_ports
+
+set early_ports [get_ports {early_bits[*] early_valid}]
+set_output_delay {*}$core_reference -max 4.64 $early_ports
+set_output_delay {*}$core_reference -min 0.0  $early_ports
+
+set decoded_ports [get_ports {decoded_*}]
+set_output_delay {*}$core_reference -max 3.2 $decoded_ports
+set_output_delay {*}$core_reference -min 0.0 $decoded_ports
+
+# ---------------------------------------------------------------- ring_clk ----
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring_reference -max 16.0 $ring_inputs
+set_input_delay {*}$ring_reference -min 0.0  $ring_inputs
+
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring_reference -max 16.0 $ring_outputs
+set_output_delay {*}$ring_reference -min 0.0  $ring_outputs
+
+# ---------------------------------------------------------------- Crossings ---
+# The clocks stay asynchronous while shifting: no chain crosses between them,
+# and the functional crossings keep their one-core-period bound.
+set_max_delay 7.14 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Hold has no meaning between asynchronous clocks.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Core to ring transfers are bounded the same way.
+set_max_delay 7.14 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Hold has no meaning between asynchronous clocks.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# ---------------------------------------------------------------- Resets ------
+# With test_mode high the reset pins reach every flop directly: one shift
+# period less the tester's quarter bounds their spread.
+set_max_delay 30.0 -from [get_ports {core_rst_n ring_rst_n}]
+# Assertion is asynchronous, so no hold check applies.
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

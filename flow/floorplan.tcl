@@ -1,0 +1,185 @@
+# -----------------------------------------------------------------------------
+# floorplan.tcl
+# Outline, SRAM column, pins and power grid
+# -----------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/scan.tcl
+
+read_kit_views
+read_kit_timing
+read_verilog $build/synth.v
+link_design cloncurry_sova
+read_constraints
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- Netlist -----
+# Buffers from ABC go; placement repairs what needs driving.
+remove_buffers
+replace_scan_flops
+
+# ---------------------------------------------------------------- Outline -----
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
+
+# The die is 1.4 times as wide as it is high and the core sits inside it by the
+# margins, which hold the pins. With W = 1.4 (H + 2 my) - 2 mx, the core height
+# H solves 1.4 H^2 + (2.8 my - 2 mx) H - A = 0 for the core area A.
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite $site] ne "NULL"} { set site_master [$lib findSite $site] }
+}
+set site_width [microns [$site_master getWidth]]
+set row_height [microns [$site_master getHeight]]
+set a $aspect_ratio
+set b [expr {2.0 * $aspect_ratio * $die_margin_y - 2.0 * $die_margin_x}]
+set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $a * $core_target)) / (2.0 * $a)}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set die_height  [expr {$core_height + 2.0 * $die_margin_y}]
+set core_width  [expr {round(($aspect_ratio * $die_height - 2.0 * $die_margin_x) / $site_width) * $site_width}]
+set die_width   [expr {$core_width + 2.0 * $die_margin_x}]
+
+initialize_floorplan -site $site \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $die_margin_x $die_margin_y [expr {$die_margin_x + $core_width}] [expr {$die_margin_y + $core_height}]]
+
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+puts [format "Floorplan: core %.2f x %.2f um, die %.2f x %.2f um (%.3f:1), utilization %.1f%%" \
+        $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}] [expr {100.0 * $utilization}]]
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# ---------------------------------------------------------------- Macros ------
+set core      [$block getCoreArea]
+set core_x0   [microns [$core xMin]]
+set core_y0   [microns [$core yMin]]
+set core_x1   [microns [$core xMax]]
+set core_y1   [microns [$core yMax]]
+
+proc place_sram {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+  puts [format "Macro %-40s %-3s at %9.3f %9.3f" [$inst getName] $orient $x $y]
+}
+
+proc snap {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+set bank_width     [microns [[[find_macro bank0_low] getMaster] getWidth]]
+set bank_height    [microns [[[find_macro bank0_low] getMaster] getHeight]]
+set reorder_width  [microns [[[find_macro reorder0] getMaster] getWidth]]
+set reorder_height [microns [[[find_macro reorder0] getMaster] getHeight]]
+
+# Reorder pair in the south-east: reorder0 above with its pins down, reorder1
+# below mirrored with its pins up, flush with the south edge.
+set reorder_x [snap [expr {$core_x1 - $reorder_east_gap - $reorder_width}] $site_width]
+place_sram [find_macro reorder1] $reorder_x $core_y0 MX
+place_sram [find_macro reorder0] $reorder_x [expr {$core_y0 + $reorder_height + $reorder_channel}] R0
+set reorder_top [expr {$core_y0 + 2.0 * $reorder_height + $reorder_channel}]
+
+# Bank column: each pair faces its pins into a shared channel, bank 0 at the
+# north edge. The column narrows the west band if it would meet the reorder pair.
+set column_height [expr {3 * (2 * $bank_height + $bank_channel) + 2 * $bank_pair_gap}]
+set column_bottom [expr {$core_y1 - $column_height}]
+set column_x      [expr {$core_x0 + $west_band_width}]
+if {$column_bottom < $reorder_top + $column_reorder_gap} {
+  set column_x [expr {min($column_x, $reorder_x - $column_reorder_gap - $bank_width)}]
+}
+set column_x [snap $column_x $site_width]
+if {$column_x < $core_x0 + 100.0} {
+  error "bank column leaves a west band of [expr {$column_x - $core_x0}] um"
+}
+
+set pair_top $core_y1
+set channels {}
+foreach bank $bank_order {
+  set low_y  [expr {$pair_top - $bank_height}]
+  set high_y [expr {$low_y - $bank_channel - $bank_height}]
+  place_sram [find_macro ${bank}_low]  $column_x $low_y  R0
+  place_sram [find_macro ${bank}_high] $column_x $high_y MX
+  lappend channels [list $column_x [expr {$high_y + $bank_height}] [expr {$column_x + $bank_width}] $low_y]
+  set pair_top [expr {$high_y - $bank_pair_gap}]
+}
+
+# ---------------------------------------------------------------- Rows --------
+# The kit has no tap or end cap cells; rows are only cut around the macros.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The 10 um gaps between bank pairs take no cells: they hold no pins, and a
+# lone row there would strand cells far from their logic.
+set pair_top $core_y1
+foreach bank [lrange $bank_order 0 end-1] {
+  set gap_top    [expr {$pair_top - 2 * $bank_height - $bank_channel}]
+  set gap_bottom [expr {$gap_top - $bank_pair_gap}]
+  create_blockage -region [list $column_x $gap_bottom [expr {$column_x + $bank_width}] $gap_top]
+  set pair_top $gap_bottom
+}
+
+# ---------------------------------------------------------------- Pins --------
+set die_mid_y [expr {$die_height / 2.0}]
+proc span {from to} { return [format "%.2f-%.2f" $from $to] }
+
+# West: clock and reset, then samples and early decisions, at mid-height
+set west_pins [concat core_clk core_rst_n \
+                 [lmap i {7 6 5 4 3 2 1 0} {set _ "sample_0\[$i\]"}] \
+                 [lmap i {7 6 5 4 3 2 1 0} {set _ "sample_1\[$i\]"}] \
+                 sample_sync {early_bits[1]} {early_bits[0]} early_valid]
+set_io_pin_constraint -region left:[span [expr {$die_mid_y - 40}] [expr {$die_mid_y + 40}]] \
+  -pin_names $west_pins -group -order
+
+# East: decoded output at the mouth of the reorder channel
+set decoded_pins [concat decoded_valid {decoded_bits[1]} {decoded_bits[0]} \
+                    [lmap i {4 3 2 1 0} {set _ "decoded_reliability_0\[$i\]"}] \
+                    [lmap i {4 3 2 1 0} {set _ "decoded_reliability_1\[$i\]"}] \
+                    decoded_block_start decoded_block_corrected decoded_block_failed]
+set channel_y [expr {$core_y0 + $reorder_height}]
+set_io_pin_constraint -region right:[span [expr {$channel_y + 10}] [expr {$channel_y + $reorder_channel - 10}]] \
+  -pin_names $decoded_pins -group -order
+
+# North: register ring, east of the bank column
+set ring_pins [concat ring_clk ring_rst_n ring_in_valid \
+                 [lmap i {7 6 5 4 3 2 1 0} {set _ "ring_in_data\[$i\]"}] \
+                 ring_out_valid [lmap i {7 6 5 4 3 2 1 0} {set _ "ring_out_data\[$i\]"}]]
+set ring_x [expr {$column_x + $bank_width + 150.0}]
+set_io_pin_constraint -region top:[span $ring_x [expr {$ring_x + 120}]] -pin_names $ring_pins -group -order
+
+# South: test ports under the west band
+set test_pins [concat scan_en test_mode \
+                 [lmap i {0 1 2 3 4 5 6 7} {set _ "scan_in\[$i\]"}] \
+                 [lmap i {0 1 2 3 4 5 6 7} {set _ "scan_out\[$i\]"}]]
+set test_x [expr {$core_x0 + 150.0}]
+set_io_pin_constraint -region bottom:[span $test_x [expr {$test_x + 120}]] -pin_names $test_pins -group -order
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2
+
+# ---------------------------------------------------------------- Power -------
+source flow/pdn.tcl
+
+foreach net [list $supply_net $ground_net] {
+  check_power_grid -net $net -floorplanning
+}
+
+# ---------------------------------------------------------------- Save --------
+write_metrics floorplan [dict create \
+  core_width_um $core_width core_height_um $core_height \
+  die_width_um $die_width die_height_um $die_height \
+  cell_area_um2 [format %.1f $cell_area] macro_area_um2 [format %.1f $macro_area] \
+  utilization_pct [format %.2f [expr {100.0 * $utilization}]]]
+write_db $build/floorplan.odb
+write_def $build/floorplan.def

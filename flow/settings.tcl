@@ -1,0 +1,86 @@
+# -----------------------------------------------------------------------------
+# settings.tcl
+# Implementation settings by flow stage
+# -----------------------------------------------------------------------------
+
+# ---------------------------------------------------------------- Kit ---------
+set kit_root           $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef           $kit_root/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef           $kit_root/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_lib_slow      $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib_fast      $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set macro_masters      {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set macro_lib_slow     slow_1p08V_125C
+set macro_lib_fast     fast_1p32V_m55C
+set site               CoreSite
+set threads            8
+
+# ---------------------------------------------------------------- Synthesis ---
+set clock_period_ps    7140
+set abc_script         $::env(FLOW_HOME)/scripts/abc_area.script
+set lcu_map            $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+set abc_driver         sg13g2_buf_4
+set abc_load_ff        6.0
+set dont_use_cells     {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+                        sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1 sg13g2_antennanp
+                        sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+                        sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8
+                        sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8}
+set tie_high           {sg13g2_tiehi L_HI}
+set tie_low            {sg13g2_tielo L_LO}
+set tie_max_fanout     8
+set pass_buffer        {sg13g2_buf_1 A X}
+
+# ---------------------------------------------------------------- Scan --------
+# Plain flop to scan flop; synchronizer first stages stay plain.
+set scan_map           {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+                        sg13g2_dfrbp_1  sg13g2_sdfrbp_1   sg13g2_dfrbp_2  sg13g2_sdfrbp_2}
+set scan_keep_plain    {*first_stage*}
+set scan_enable_port   scan_en
+set scan_chains_core   7
+set scan_chains_ring   1
+
+# ---------------------------------------------------------------- Floorplan ---
+set core_utilization   0.53
+set aspect_ratio       1.4
+set die_margin_x       10.08
+set die_margin_y       11.34
+set west_band_width    400.0
+set bank_channel       60.0
+set bank_pair_gap      10.0
+set reorder_channel    70.0
+set reorder_east_gap   20.0
+set column_reorder_gap 20.0
+set macro_halo         2.0
+set bank_order         {bank0 bank1 bank2}
+set reorder_order      {reorder0 reorder1}
+set pin_layer_vertical   Metal2
+set pin_layer_horizontal Metal3
+
+# Tracks on the cells' grid: 0.48 um across, 0.42 um up
+set track_pitch_x      0.48
+set track_pitch_y      0.42
+
+# ---------------------------------------------------------------- Power grid --
+set supply_net         VDD
+set ground_net         VSS
+set rail_width         0.44
+set top_strap_layer    TopMetal1
+set top_strap_width    3.6
+set top_strap_pitch    75.6
+set top_strap_offset   13.6
+set macro_strap_layer  Metal5
+set macro_strap_width  2.0
+set macro_strap_pitch  15.0
+set macro_strap_offset 4.0
+
+# ---------------------------------------------------------------- Placement ---
+set place_density      0.62
+set cell_padding       1
+set setup_margin       0.0
+
+# ---------------------------------------------------------------- Routing -----
+set min_signal_layer   Metal2
+set max_signal_layer   Metal5
+set min_pin_layer      Metal1
+set layer_adjustments  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
