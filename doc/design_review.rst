@@ -116,3 +116,51 @@ The findings and their present state are listed in the following table.
      - The metric spread bound is 6 x 63 = 378, not below 320.
      - Plan corrected; far inside the 2,048 of the modulo compare.
      - Testbench run ``saturation``.
+   * - R13
+     - high
+     - Each reset reaches the other domain through a reset synchronizer
+       that asserts at once. Where ring logic reads that output as data, a
+       core reset just before a ring edge can reach some flip-flops of the
+       node and not others, so the node returns a wrong status or blocks
+       the ring. The core reads the ring reset the same way.
+     - The asynchronously asserted outputs only clear flip-flops. Logic
+       reads the other domain's reset state through a two-stage
+       synchronizer on its own clock, and an access in flight at a core
+       reset ends as the interface document states.
+     - Register-ring unit bench (resets of each domain in mid-traffic);
+       testbench runs ``core_reset`` and ``ring_reset``; the crossings
+       check of sign-off on the netlist.
+   * - R14
+     - medium
+     - After a core reset alone the core frames at the first mark, while
+       the configuration reaches it 40 to 80 ns later and is applied only
+       between blocks, so the first block, and with bad luck the second,
+       uses the reset configuration while the ring reads back the
+       programmed one.
+     - After a core reset the core ignores sync marks until the
+       configuration has been received and applied (plan, section 8).
+     - Testbench run ``configured_reset`` (CONTROL 1, marks right after the
+       reset that must be ignored).
+   * - R15
+     - medium
+     - A ring reset that asserts just before the core captures a
+       configuration word clears the ring's registers during the capture,
+       and the core keeps a mixed word until the next transfer.
+     - The core applies a captured word only after its synchronized
+       ring-reset flag has stayed inactive long enough to cover the
+       capture edge; otherwise the word is discarded and the active
+       configuration kept.
+     - Register-ring unit bench (a sweep of ring reset against the
+       capture edge). A metastable capture itself cannot be simulated.
+   * - R16
+     - medium
+     - Blocks leave the decoder newest first, so a setting applied at the
+       postprocessor's next block boundary can give the output order
+       "new, new, old, new", and one applied at the writer's boundary can
+       split a block.
+     - The postprocessor analyses and outputs blocks in forward order and
+       takes the configuration when a block's analysis begins, so a change
+       lands at one block boundary in forward order (plan, section 9.3).
+     - Postprocessor unit bench (changing largest flip set); testbench run
+       ``ring_counters`` (CONTROL changed in mid-stream, one switch at a
+       block boundary).

@@ -437,7 +437,73 @@ section 8.
 11 Sizes, latencies and margins
 ===============================
 
-(To be completed from the first synthesis and the RTL.)
+11.1 Reliability window
+-----------------------
+
+U was set from the first synthesis of the whole block. At U = 24 it counted
+18,816 logic cells, buffers (1,570) and tie cells (2) apart, with 3,329
+flip-flops and 26 clock gates. The units that depend on U (tracer arrays,
+min trees, pre-roll handoff) grow by about 130 cells for each bit of U, so
+no U from 16 to 32 reaches 30,000 cells, and U = 32 comes nearest. U is
+therefore 32, and S = 240. U must be a multiple of 4 so that S is even and
+the reorder buffer can pack two steps to a word.
+
+11.2 Bank schedule
+------------------
+
+In one period of S = 240 cycles the bank of segment *m* takes the copy of
+U/2 = 16 steps, waits for 128 training steps and a few pipeline cycles, and
+is then read by the pre-roll tracker for 16 cycles: about 16 + 128 + 16 plus
+pipeline, well inside 240 for every allowed U. The decoder reads S words in
+the next period, one a cycle.
+
+11.3 Reorder buffer
+-------------------
+
+A decoded step is written at the earliest S + 1 cycles after its word and
+read for output 3S + 115 cycles after it, so a slot holds a step for at most
+2S + 114 = 594 cycles at U = 32 (at most 610 at U = 16), against 1,024
+steps of capacity.
+
+11.4 Latencies
+--------------
+
+Latencies are counted in core cycles from the rising edge that takes a
+sample pair into the port register. The pipeline gives the figures in the
+following table.
+
+=====================================  ===========================  ===========
+Path                                   Cycles                       At U = 32
+=====================================  ===========================  ===========
+Port register to survivor word bus     6                            6
+Word bus to decoder output             3S + 6                       726
+Decoder output to decoded port         109                          109
+Sample pair to ``decoded_valid``       3S + 121                     841
+Sample pair to ``early_valid``         10                           10
+=====================================  ===========================  ===========
+
+The decoded latency is the same for every step. The early-decision latency
+of 10 cycles meets the limit of 12.
+
+11.5 Timing budgets
+-------------------
+
+The add-compare-select loop (path group ``acs_loop``) has 7.14 ns less
+0.2 ns of uncertainty and 5% derate, about 6.6 ns, at the slow corner. It
+holds the clock-to-output of the metric register, one 12-bit carry chain for
+each candidate pair (metric difference plus the precomputed branch
+difference), the select of up to three candidates and the 12-bit metric
+multiplexer. It takes no pipeline stage and no timing exception.
+
+The sample and early-decision ports have input and output delays of
+4.64 ns, which leave 7.14 - 4.64 - 0.2 = 2.3 ns inside the block, counted
+from the mean clock arrival. Their port registers are plain flip-flops with
+nothing between them and the pins. The decoded output has 3.2 ns of output
+delay and the ring ports 16 ns of their 40 ns period.
+
+The SRAM read takes 5.22 ns (single-port) and 5.30 ns (two-port) at the slow
+corner, so read data goes straight into a capture flip-flop, and every macro
+address and data input comes from a flip-flop with no logic after it.
 
 12 Floorplan and clocking
 =========================
