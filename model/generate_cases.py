@@ -414,12 +414,20 @@ def case_ring_reset(rng):
     return result
 
 
+# Two and three unreliable errors often need more than one flip, so about
+# half of the blocks decode differently with max_flips 1, which the
+# testbench switches to in mid-stream.
+RING_COUNTERS_PATTERNS = ["clean", (2, 0, 0), (3, 0, 0), (2, 0, 2), "residue", (3, 0, 0),
+                          (2, 0, 0), (1, 3, 0), (3, 0, 2), (2, 2, 2), (3, 0, 0), (0, 3, 4)]
+
+
 def case_ring_counters(rng):
-    result = case_failed_blocks(rng, steps=14000, max_flips=3)
+    result = case_failed_blocks(rng, steps=14000, max_flips=3, patterns=RING_COUNTERS_PATTERNS)
     stream = result["stream"]
     grid = [step for step in stream.grid_steps() if step >= stream.first_mark_step]
     for index in (12, 40, 41, 90, 150):
         stream.marks.add(grid[index] + 17 + index % 5)
+    result["alternate_max_flips"] = 1
     return result
 
 
@@ -527,6 +535,28 @@ def summary_entries(result):
             totals["corrected"], totals["failed"], result["sync_faults"]]
 
 
+def block_outputs(result, block):
+    first = block["first_output"]
+    return [decoded_word(output) for output in result["decoded"][first:first + block["length"]]]
+
+
+def write_alternate(folder, first, max_flips):
+    """Outputs of the same stream with another max_flips for every block."""
+    alternate = model.run_stream(first["stimulus"], WINDOW, max_flips)
+    steps = [output["step"] for output in first["decoded"]]
+    if [output["step"] for output in alternate["decoded"]] != steps:
+        raise RuntimeError("alternate outputs do not cover the same steps")
+    differing = sum(block_outputs(first, block) != block_outputs(alternate, other)
+                    for block, other in zip(first["blocks"], alternate["blocks"]))
+    totals = alternate["totals"]
+    write_hex(os.path.join(folder, "decoded_alternate.hex"), 4,
+              [decoded_word(output) for output in alternate["decoded"]])
+    write_hex(os.path.join(folder, "alternate.hex"), 8,
+              [max_flips, len(alternate["decoded"]), totals["blocks"], totals["corrected"],
+               totals["failed"], differing])
+    return alternate, differing
+
+
 def generate(root, names=None):
     report = []
     for name, builder, seed in CASES:
@@ -547,7 +577,10 @@ def generate(root, names=None):
             second_counts = summary_entries(second) + [case["second"]["max_flips"], second["first_mark_step"]]
         summary += second_counts
         write_hex(os.path.join(folder, "summary.hex"), 8, summary)
-        report.append((name, first, second))
+        alternate = None
+        if "alternate_max_flips" in case:
+            alternate = write_alternate(folder, first, case["alternate_max_flips"])
+        report.append((name, first, second, alternate))
     return report
 
 
@@ -557,7 +590,8 @@ def main():
                                                           "..", "tests", "cases"))
     parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
-    for name, first, second in generate(os.path.normpath(arguments.output), arguments.cases):
+    for name, first, second, alternate in generate(os.path.normpath(arguments.output),
+                                                    arguments.cases):
         for label, result in (("", first), (" after reset", second)):
             if result is None:
                 continue
@@ -566,6 +600,12 @@ def main():
                   "sync faults %2d" % (name, label, result["steps"], len(result["decoded"]),
                                        totals["blocks"], totals["corrected"], totals["failed"],
                                        result["sync_faults"]))
+        if alternate is not None:
+            result, differing = alternate
+            totals = result["totals"]
+            print("%-20s%-13s max_flips %d  blocks %4d  corrected %4d  failed %4d  differing %4d"
+                  % (name, " alternate", result["blocks"][0]["max_flips"], totals["blocks"],
+                     totals["corrected"], totals["failed"], differing))
 
 
 if __name__ == "__main__":

@@ -14,6 +14,7 @@ module cloncurry_sova_tb;
   localparam int     MAX_STEPS         = 16384;
   localparam int     MAX_BLOCKS        = 512;
   localparam int     SUMMARY_ENTRIES   = 21;
+  localparam int     ALTERNATE_ENTRIES = 6;
   localparam longint EARLY_LATENCY_MAX = 12;
   localparam real    RING_PERIOD_NS    = 40.0;
   localparam real    RING_PHASE_NS     = 13.3;
@@ -144,6 +145,8 @@ module cloncurry_sova_tb;
   logic [14:0] decoded_second      [MAX_STEPS];
   logic [31:0] decoded_step_second [MAX_STEPS];
   logic [31:0] summary             [SUMMARY_ENTRIES];
+  logic [14:0] decoded_alternate   [MAX_STEPS];
+  logic [31:0] alternate           [ALTERNATE_ENTRIES];
 
   // Stream figures, index 0 for the first stream and 1 for the one after reset
   int stream_steps          [2];
@@ -230,6 +233,67 @@ module cloncurry_sova_tb;
     if (stream_steps[0] > MAX_STEPS || stream_steps[1] > MAX_STEPS
         || stream_blocks[0] > MAX_BLOCKS || stream_blocks[1] > MAX_BLOCKS)
       fail("case larger than the testbench arrays");
+
+    if (test_name == "ring_counters" && errors == 0)
+      load_alternate();
+  endtask
+
+  // Outputs of the same stream decoded with the other largest flip set
+  bit alternate_loaded    = 1'b0;
+  int alternate_max_flips = -1;
+  int alternate_blocks    = 0;
+  int alternate_first   [MAX_BLOCKS];
+  int alternate_length  [MAX_BLOCKS];
+  bit alternate_differs [MAX_BLOCKS];
+
+  task automatic load_alternate;
+    bit present;
+    int block;
+    int differing;
+
+    load_file("alternate.hex", present);
+    if (!present)
+      return;
+    $readmemh({case_folder, "/alternate.hex"}, alternate);
+    load_file("decoded_alternate.hex", present);
+    if (!present)
+      return;
+    $readmemh({case_folder, "/decoded_alternate.hex"}, decoded_alternate);
+    if (alternate[0] > 3 || alternate[0] == stream_max_flips[0] || alternate[1] != stream_decoded[0]
+        || alternate[2] != stream_blocks[0]) begin
+      fail("alternate.hex does not fit summary.hex");
+      return;
+    end
+
+    // Blocks in output order, and those that the two values decode differently
+    block     = -1;
+    differing = 0;
+    for (int index = 0; index < stream_decoded[0]; index++) begin
+      if (decoded_alternate[index][12] != decoded_first[index][12] || (block < 0 && !decoded_first[index][12])) begin
+        fail($sformatf("decoded_alternate.hex and decoded.hex disagree on block starts at output %0d",
+                       index));
+        return;
+      end
+      if (decoded_first[index][12]) begin
+        block++;
+        alternate_first[block]   = index;
+        alternate_length[block]  = 0;
+        alternate_differs[block] = 1'b0;
+      end
+      alternate_length[block]++;
+      if (decoded_alternate[index] != decoded_first[index] && !alternate_differs[block]) begin
+        alternate_differs[block] = 1'b1;
+        differing++;
+      end
+    end
+    if (block + 1 != stream_blocks[0] || differing != alternate[5]) begin
+      fail($sformatf("%0d blocks, %0d of them differing; alternate.hex lists %0d and %0d",
+                     block + 1, differing, alternate[2], alternate[5]));
+      return;
+    end
+    alternate_max_flips = alternate[0];
+    alternate_blocks    = block + 1;
+    alternate_loaded    = 1'b1;
   endtask
 
   function automatic logic [16:0] stimulus_word(input int stream, input int step);
@@ -357,6 +421,11 @@ module cloncurry_sova_tb;
     listed_corrected    = 0;
     listed_failed       = 0;
     block_tolerated     = 1'b0;
+    for (int b = 0; b < MAX_BLOCKS; b++) begin
+      switch_block_edge[b]       = -1;
+      switch_primary_misses[b]   = 0;
+      switch_alternate_misses[b] = 0;
+    end
     find_restarts(stream);
   endtask
 
@@ -446,7 +515,9 @@ module cloncurry_sova_tb;
           listed_corrected += expected[13];
           listed_failed    += expected[14];
         end
-        if (block_tolerated && observed[12:2] == expected[12:2]) begin
+        if (alternate_loaded)
+          note_switch_output(observed, expected, decoded_index, step, edge_index);
+        else if (block_tolerated && observed[12:2] == expected[12:2]) begin
           // Only the correction may differ here, see ring_reset
           tolerated_bits_changed += $countones(observed[1:0] ^ expected[1:0]);
           if (observed != expected)
@@ -497,6 +568,143 @@ module cloncurry_sova_tb;
       fail($sformatf("block %0d differs from the expected block (%0d bits, corrected %b)",
                      blocks_seen - 1, tolerated_bits_changed, tolerated_all_corrected));
   endfunction
+
+  // ---------------------------------------------------------------------------
+  // Configuration changes in mid-stream
+  // ---------------------------------------------------------------------------
+
+  // ring_counters changes CONTROL between its value and the alternate value
+  // of the case. Each listed block must then equal its expected block with
+  // one of the two values, and the value in use may change only once for
+  // each write, at a block boundary in forward order. A block's analysis
+  // begins about 3S + 10 cycles after its first word is on the word bus and
+  // its output 3S + 115 cycles after, hence ANALYSIS_LEAD.
+  localparam int     MAX_SWITCHES  = 16;
+  localparam int     MIN_SWITCHES  = 4;
+  localparam longint ANALYSIS_LEAD = 105;
+  localparam longint LEAD_SLACK    = 8;
+
+  longint switch_block_edge       [MAX_BLOCKS];
+  int     switch_primary_misses   [MAX_BLOCKS];
+  int     switch_alternate_misses [MAX_BLOCKS];
+  int     control_writes = 0;
+  longint control_write_edge  [MAX_SWITCHES];
+  int     control_write_value [MAX_SWITCHES];
+
+  function automatic void note_switch_output(input logic [14:0] observed,
+                                             input logic [14:0] expected, input int index,
+                                             input int step, input longint edge_index);
+    int          block;
+    logic [14:0] other;
+    block = listed_blocks - 1;
+    other = decoded_alternate[index];
+    if (expected[12])
+      switch_block_edge[block] = edge_index;
+    if (observed != expected)
+      switch_primary_misses[block]++;
+    if (observed != other)
+      switch_alternate_misses[block]++;
+    if (observed != expected && observed != other)
+      fail($sformatf("decoded output %0d (step %0d): %s, expected %s or, with max_flips %0d, %s",
+                     index, step, decoded_text(observed), decoded_text(expected),
+                     alternate_max_flips, decoded_text(other)));
+  endfunction
+
+  // Latest core edge, counted from the decision edge, at which a written
+  // value is applied when no transfer is in flight
+  function automatic longint apply_cycles;
+    return longint'($ceil(RING_PERIOD_NS / period_ns)) + 7;
+  endfunction
+
+  function automatic bit block_uses(input int block, input int value);
+    if (value == stream_max_flips[0])
+      return switch_primary_misses[block] == 0;
+    return switch_alternate_misses[block] == 0;
+  endfunction
+
+  task automatic judge_switches;
+    int     value_of [MAX_SWITCHES + 1];
+    int     last_old_only [MAX_SWITCHES];
+    int     first_new_only [MAX_SWITCHES];
+    int     epoch;
+    int     lower;
+    int     upper;
+    int     other;
+    int     seen_at_boundary;
+    longint edge_index;
+    bit     first_fits;
+    bit     second_fits;
+
+    value_of[0] = stream_max_flips[0];
+    for (int w = 0; w < control_writes; w++) begin
+      value_of[w + 1]   = control_write_value[w];
+      last_old_only[w]  = -1;
+      first_new_only[w] = -1;
+    end
+
+    epoch = 0;
+    for (int b = 0; b < listed_blocks && b < alternate_blocks; b++) begin
+      edge_index  = switch_block_edge[b];
+      first_fits  = switch_primary_misses[b] == 0;
+      second_fits = switch_alternate_misses[b] == 0;
+      if (!first_fits && !second_fits) begin
+        fail($sformatf("block %0d: %0d steps differ from the block with max_flips %0d and %0d from the one with %0d",
+                       b, switch_primary_misses[b], stream_max_flips[0],
+                       switch_alternate_misses[b], alternate_max_flips));
+        continue;
+      end
+
+      // Writes whose change must (lower) or may (upper) have reached the block
+      lower = 0;
+      upper = 0;
+      for (int w = 0; w < control_writes; w++) begin
+        if (edge_index > control_write_edge[w] + apply_cycles() + ANALYSIS_LEAD + LEAD_SLACK)
+          lower = w + 1;
+        if (edge_index >= control_write_edge[w] + ANALYSIS_LEAD - LEAD_SLACK)
+          upper = w + 1;
+      end
+
+      other = (value_of[epoch] == stream_max_flips[0]) ? alternate_max_flips : stream_max_flips[0];
+      if (lower > epoch) begin
+        if (!block_uses(b, value_of[lower]))
+          fail($sformatf("block %0d at the port %0d cycles after CONTROL write %0d still uses max_flips %0d",
+                         b, edge_index - control_write_edge[lower - 1], lower - 1,
+                         value_of[lower - 1]));
+        epoch = lower;
+      end else if (!block_uses(b, value_of[epoch])) begin
+        if (epoch < upper && block_uses(b, value_of[epoch + 1]))
+          epoch++;
+        else if (epoch < control_writes)
+          fail($sformatf("block %0d uses max_flips %0d while %0d is in use, at the port %0d cycles after CONTROL write %0d (a change needs %0d)",
+                         b, other, value_of[epoch], edge_index - control_write_edge[epoch], epoch,
+                         ANALYSIS_LEAD - LEAD_SLACK));
+        else
+          fail($sformatf("block %0d uses max_flips %0d while %0d is in use after the last CONTROL write",
+                         b, other, value_of[epoch]));
+      end
+
+      // Blocks that only one value explains enclose each change
+      if (first_fits != second_fits && block_uses(b, value_of[epoch])) begin
+        if (epoch > 0 && first_new_only[epoch - 1] < 0)
+          first_new_only[epoch - 1] = b;
+        if (epoch < control_writes)
+          last_old_only[epoch] = b;
+      end
+    end
+
+    seen_at_boundary = 0;
+    for (int w = 0; w < control_writes; w++) begin
+      if (last_old_only[w] >= 0 && first_new_only[w] == last_old_only[w] + 1)
+        seen_at_boundary++;
+      $display("CONTROL write %0d (max_flips %0d) at core edge %0d: blocks %0d and %0d enclose the change, %0d cycles after the write",
+               w, control_write_value[w], control_write_edge[w], last_old_only[w], first_new_only[w],
+               (first_new_only[w] < 0) ? -1
+                                       : switch_block_edge[first_new_only[w]] - control_write_edge[w]);
+    end
+    if (control_writes < MIN_SWITCHES || seen_at_boundary != control_writes)
+      fail($sformatf("%0d CONTROL writes changed the value (at least %0d required), %0d changes seen between adjacent blocks (all required)",
+                     control_writes, MIN_SWITCHES, seen_at_boundary));
+  endtask
 
   task automatic report_stream(input int stream);
     if (early_index < stream_early[stream])
@@ -993,6 +1201,49 @@ module cloncurry_sova_tb;
     join
   endtask
 
+  // Writes CONTROL with no transfer in flight, timed so that the change falls
+  // between two full blocks that the two values decode differently. Nothing
+  // is written when no such pair is left.
+  task automatic ring_switch_control(input logic [1:0] value, output bit written);
+    longint output_edge;
+    longint target_edge;
+    longint frame_cycles;
+    int     block;
+
+    written = 1'b0;
+    if (decoded_latency < 0 || control_writes >= MAX_SWITCHES)
+      return;
+    ring_wait_config_applied();
+
+    // The decision edge falls midway between the old bound of the first
+    // block and the new bound of the second.
+    frame_cycles = longint'($ceil(3.5 * RING_PERIOD_NS / period_ns));
+    block        = -1;
+    for (int b = 1; b < alternate_blocks && block < 0; b++) begin
+      output_edge = step_zero_edge[0] + longint'(decoded_step_first[alternate_first[b]])
+                    + decoded_latency;
+      target_edge = output_edge
+                    - (2 * ANALYSIS_LEAD + apply_cycles() + cloncurry_sova_pkg::BLOCK_STEPS) / 2;
+      if (alternate_differs[b - 1] && alternate_differs[b]
+          && alternate_length[b - 1] == cloncurry_sova_pkg::BLOCK_STEPS
+          && target_edge > core_cycle + frame_cycles + 8)
+        block = b;
+    end
+    if (block < 0)
+      return;
+
+    ring_wait(1);
+    while (core_cycle + frame_cycles < target_edge)
+      @(negedge ring_clk);
+    ring_expect(1'b1, CONTROL, {6'b010101, value}, DONE, 8'h00, "CONTROL write that changes the value");
+    control_write_edge[control_writes]  = frame_core_edge[3];
+    control_write_value[control_writes] = value;
+    control_writes++;
+    written = 1'b1;
+    $display("CONTROL %0d written at core edge %0d, %0d cycles before block %0d is at the decoded port",
+             value, frame_core_edge[3], output_edge - frame_core_edge[3], block);
+  endtask
+
   // Ring accesses that meet captures, counter updates and transfers
   task automatic run_ring_counters;
     fork
@@ -1003,30 +1254,48 @@ module cloncurry_sova_tb;
       end
       begin
         logic [7:0] value;
+        logic [1:0] control_value;
+        logic [1:0] next_value;
+        bit         written;
         int         round;
         ring_power_up(2'(stream_max_flips[0]));
         ring_ready = 1'b1;
         ring_after_core_release(0, 2'(stream_max_flips[0]));
+        control_value = 2'(stream_max_flips[0]);
         round = 0;
         while (feed_position < stream_steps[0] - 400) begin
           round++;
           capture_and_check($sformatf("round %0d", round), 0);
-          ring_expect(1'b1, CONTROL, 8'hFF, DONE, 8'h00, "CONTROL write");
-          ring_expect(1'b1, CONTROL, 8'h03, DONE, 8'h00, "CONTROL write during a transfer");
-          ring_expect(1'b0, CONTROL, 8'h00, DONE, 8'h03, "CONTROL read after writes");
-          ring_cut_write(CONTROL, 8'h00);
-          ring_expect(1'b0, CONTROL, 8'h00, DONE, 8'h03, "CONTROL read after a cut write");
+
+          // Rewrites of the value in use, which change nothing
+          ring_expect(1'b1, CONTROL, {6'b111111, control_value}, DONE, 8'h00, "CONTROL write");
+          ring_expect(1'b1, CONTROL, {6'b000000, control_value}, DONE, 8'h00,
+                      "CONTROL write during a transfer");
+          ring_expect(1'b0, CONTROL, 8'h00, DONE, {6'd0, control_value}, "CONTROL read after writes");
+          ring_cut_write(CONTROL, {6'd0, ~control_value});
+          ring_expect(1'b0, CONTROL, 8'h00, DONE, {6'd0, control_value},
+                      "CONTROL read after a cut write");
           ring_expect(1'b1, CAPTURE, 8'h00, DONE, 8'h00, "CAPTURE write without request");
           ring_expect(1'b0, CAPTURE, 8'h00, DONE, 8'h00, "CAPTURE read");
           ring_read_status(value);
           if (value[STATUS_CORE_RESET])
             fail("STATUS shows a core reset");
+
+          // Change of the value in mid-stream
+          if (round % 3 == 0) begin
+            next_value = (control_value == 2'(stream_max_flips[0])) ? 2'(alternate_max_flips)
+                                                                    : 2'(stream_max_flips[0]);
+            ring_switch_control(next_value, written);
+            if (written)
+              control_value = next_value;
+          end
           ring_wait($urandom_range(0, 6));
         end
         $display("%0d capture rounds, %0d busy answers", round, busy_answers);
         ring_finish(0);
       end
     join
+    judge_switches();
   endtask
 
   // Core reset alone after the first stream, then the second stream
