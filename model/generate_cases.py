@@ -457,7 +457,11 @@ def case_single_predecessor(rng):
     stream = Stream(rng, 10000, policy=short_runs)
     stream.add_noise(14.0)
     stream.mark_grid()
-    return {"stream": stream, "max_flips": 3}
+    # Zero samples fit the four phases of 0011 equally, so four survivors
+    # through 0011, 0110, 1100 and 1001 never merge, across a segment end,
+    # and the training start state depends on every trace-forward tag.
+    overrides = {step: (0, 0) for step in range(4000, 4800)}
+    return {"stream": stream, "max_flips": 3, "overrides": overrides}
 
 
 def case_configured_reset(rng):
