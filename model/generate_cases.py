@@ -395,6 +395,12 @@ def case_failed_blocks(rng, steps=12000, max_flips=3, patterns=ERROR_PATTERNS):
     return {"stream": stream, "max_flips": max_flips}
 
 
+# Block analysis reads a step after the word bus (6), the decoder (3S + 6),
+# the reorder write (2) and the process lag (4), counted from its pair
+ANALYSIS_LAG     = 6 + 3 * SEGMENT + 6 + 2 + 4
+REORDER_STEPS    = 1024
+
+
 def case_core_reset(rng):
     first = Stream(rng, 7000)
     first.add_noise(16.0)
@@ -402,7 +408,23 @@ def case_core_reset(rng):
     second = Stream(rng, 9000)
     second.add_noise(17.0)
     second.mark_grid()
-    return {"stream": first, "max_flips": 3, "reset_after": first.steps,
+
+    # The reset comes while the postprocessor analyses a block of the first
+    # stream, whose first step number (modulo the reorder buffer) it may
+    # still hold afterwards. The second stream starts framing off its grid at
+    # a step with the same number, so that its first block is cut short and
+    # must leave failed, since no search result belongs to it.
+    reset_after = first.steps
+    analysed = reset_after - ANALYSIS_LAG
+    block_first = max(step for step in first.grid_steps() if step <= analysed)
+    if not 8 <= analysed - block_first < model.BLOCK_STEPS - 8:
+        raise RuntimeError("core reset too close to a block boundary of the first stream")
+    stray = block_first % REORDER_STEPS
+    while stray < FIRST_MARK_MIN or (stray - second.first_mark_step) % model.BLOCK_STEPS == 0:
+        stray += REORDER_STEPS
+    second.marks = {step for step in second.marks if step > stray} | {stray}
+    second.first_mark_step = stray
+    return {"stream": first, "max_flips": 3, "reset_after": reset_after,
             "second": {"stream": second, "max_flips": 3}}
 
 
@@ -461,6 +483,18 @@ def case_single_predecessor(rng):
     # through 0011, 0110, 1100 and 1001 never merge, across a segment end,
     # and the training start state depends on every trace-forward tag.
     overrides = {step: (0, 0) for step in range(4000, 4800)}
+
+    # A training start of 0001, whose best path runs on through 0011 and
+    # 0110. Zero samples keep the phases through 0001 and 1001 at time 2W+1
+    # apart back into segment m, and pairs W and W+1 fit the bits 11000110
+    # from time 2W-4 exactly. A start tag taken from 1001 or 0110 instead
+    # decodes another phase for about the last 140 steps of the segment.
+    segment = 30
+    last_copied = (segment + 1) * SEGMENT + WINDOW // 2 - 1
+    for step in range((segment + 1) * SEGMENT - 140, last_copied + 42):
+        overrides[step] = (0, 0)
+    overrides[last_copied] = (-28, -56)
+    overrides[last_copied + 1] = (-28, 0)
     return {"stream": stream, "max_flips": 3, "overrides": overrides}
 
 
