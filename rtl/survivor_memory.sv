@@ -400,7 +400,7 @@ module survivor_memory
   always_comb begin
     preroll_select = '0;
     for (int b = 0; b < BANKS; b++) begin
-      preroll_select = preroll_select | (bank_capture[b][119:0] & {120{preroll_bank_pipe[2][b]}});
+      preroll_select = preroll_select | (120'(bank_capture[b]) & {120{preroll_bank_pipe[2][b]}});
     end
   end
 
