@@ -219,10 +219,7 @@ The early decisions of step *n* are the bits :math:`a_{2n}` on
 per cycle, in order. The early-decision latency is the number of
 ``core_clk`` cycles from the edge at which step *n* is at the sample ports
 to the edge at which ``early_valid`` carries it. It is the same for every
-step and at most 12.
-
-   Placeholder: the early-decision latency in cycles is taken from the RTL of
-   the branch-metric, add-compare-select and early-decision units.
+step and is 10 cycles, against the specification's limit of 12.
 
 4 Decoded output
 ================
@@ -240,10 +237,8 @@ block's analysis begins.
 
 The decoded latency is the number of ``core_clk`` cycles from the edge at
 which step *n* is at the sample ports to the edge at which it is on the
-decoded output. It is a constant of the design.
-
-   Placeholder: the decoded latency in cycles is taken from the RTL of the
-   survivor-memory, reliability-update and parity-postprocessor units.
+decoded output. It is a constant of the design, 3S + 121 cycles, which is
+841 cycles at U = 32 (S = 240).
 
 5 Register ring
 ===============
