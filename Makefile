@@ -17,8 +17,9 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl
 SDC         := constraints/cloncurry_sova_func.sdc constraints/cloncurry_sova_shift.sdc
 OPENROAD    := openroad -exit -no_init -threads 8
 
-.PHONY: all synth floorplan place image check-place early check-floorplan test \
-        test-floorplan-check ci-flow cts route gds signoff
+.PHONY: all synth floorplan place image cts groute route gds signoff scan-sim four-state \
+        check-targets test-targets-check check-place early check-floorplan test-floorplan-check \
+        test-flow-checks test test-model test-units test-four-state scan-sim-placed ci-flow
 
 all: place image
 
@@ -39,7 +40,7 @@ floorplan: synth
 
 place: floorplan
 	$(STAGE) place --build $(BUILD) \
-	  --inputs $(BUILD)/floorplan.odb flow/place.tcl flow/scan.tcl flow/ties.tcl $(FLOW_COMMON) $(SDC) \
+	  --inputs $(BUILD)/floorplan.odb flow/place.tcl flow/scan.tcl flow/ties.tcl flow/fences.tcl $(FLOW_COMMON) $(SDC) \
 	  --outputs $(BUILD)/place.odb $(BUILD)/place.def \
 	  -- $(OPENROAD) flow/place.tcl
 	@grep -E "setup WNS" $(BUILD)/place.log
@@ -50,13 +51,63 @@ image: place
 	  --outputs $(BUILD)/place.png \
 	  -- $(PYTHON_EXE) flow/layout_image.py $(BUILD)/place.def $(BUILD)/place.png
 
-cts route gds:
-	@echo "make $@: this stage is not implemented yet" >&2
-	@exit 1
+cts: place
+	$(STAGE) cts --build $(BUILD) \
+	  --inputs $(BUILD)/place.odb flow/cts.tcl flow/fences.tcl $(FLOW_COMMON) $(SDC) \
+	  --outputs $(BUILD)/cts.odb \
+	  -- $(OPENROAD) flow/cts.tcl
+	@grep -E "setup WNS|ahead of the register mean|skew" $(BUILD)/cts.log | tail -n 12
 
-signoff:
-	@echo "make signoff: needs the routed database and GDS, which the flow does not build yet" >&2
-	@exit 1
+groute: cts
+	$(STAGE) groute --build $(BUILD) \
+	  --inputs $(BUILD)/cts.odb flow/groute.tcl flow/fences.tcl $(FLOW_COMMON) $(SDC) \
+	  --outputs $(BUILD)/groute.odb \
+	  -- $(OPENROAD) flow/groute.tcl
+	@grep -E "setup WNS|Total  |antenna violations" $(BUILD)/groute.log | tail -n 8
+
+route: groute
+	$(STAGE) route --build $(BUILD) \
+	  --inputs $(BUILD)/groute.odb flow/route.tcl $(FLOW_COMMON) $(SDC) \
+	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v \
+	  -- $(OPENROAD) flow/route.tcl
+	@grep -E "setup WNS|overflow|Route:|ahead of the register mean|skew" $(BUILD)/route.log | tail -n 14
+
+gds: route
+	$(STAGE) gds --build $(BUILD) \
+	  --inputs $(BUILD)/final.def flow/gds.py flow/settings.tcl \
+	  --outputs $(BUILD)/final.gds \
+	  -- $(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $(BUILD)/final.gds
+
+# ---------------------------------------------------------------- Sign-off ----
+# Every stage from the sources, then the full sign-off run and the project's
+# own scan and four-state simulations.
+signoff: gds check-targets scan-sim four-state
+	signoff run $(SIGNOFF) 2>&1 | tee $(BUILD)/signoff.log
+	@tail -n 1 $(BUILD)/signoff.log | grep -qE "SIGNOFF (PASS|OPEN)" || \
+	  { echo "signoff: verdict is not SIGNOFF PASS or OPEN" >&2; exit 1; }
+
+scan-sim: route
+	@test -f scripts/scan_shift_sim.py || { echo "scan-sim: scripts/scan_shift_sim.py is missing" >&2; exit 1; }
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(BUILD)/final.v --odb $(BUILD)/final.odb
+
+four-state:
+	@test -f scripts/four_state_sim.py || { echo "four-state: scripts/four_state_sim.py is missing" >&2; exit 1; }
+	$(PYTHON) scripts/four_state_sim.py
+
+check-targets: route
+	$(PYTHON) scripts/check_targets.py --build $(BUILD) --settings flow/settings.tcl
+
+# Each planted fault must make its own target fail.
+test-targets-check: route
+	@mkdir -p $(BUILD)/faults
+	@for check in aspect utilization pins layers skew insertion sram_lead acs_slow acs_fast; do \
+	   if $(PYTHON) scripts/check_targets.py --build $(BUILD) --settings flow/settings.tcl \
+	        --inject $$check > $(BUILD)/faults/targets_$$check.log 2>&1; then \
+	     echo "FAULT MISSED: $$check" >&2; exit 1; fi; \
+	   if ! grep -q "^FAIL $$check " $(BUILD)/faults/targets_$$check.log; then \
+	     echo "FAULT MISREPORTED: $$check" >&2; exit 1; fi; \
+	   echo "fault caught: $$check"; \
+	 done
 
 # ---------------------------------------------------------------- Checks ------
 # Constraints that match nothing are errors, as are untimed endpoints, illegal
@@ -100,7 +151,35 @@ test-floorplan-check: place
 	   echo "fault caught: $$(basename $$fault .sed)"; \
 	 done
 
-test: test-floorplan-check
+test-flow-checks: test-floorplan-check test-targets-check
+
+# ---------------------------------------------------------------- Tests -------
+# The test command: the model's self-test, the unit benches, the four-state
+# simulation with its planted faults, and through sign-off the design check,
+# the testbench runs, coverage and mutants.
+test: test-model test-units test-four-state
+	mkdir -p build/signoff
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/test \
+	  2>&1 | tee build/signoff/test.log
+	@tail -n 1 build/signoff/test.log | grep -q "SIGNOFF PARTIAL" || \
+	  { echo "test: sign-off verdict is not SIGNOFF PARTIAL" >&2; exit 1; }
+
+test-model:
+	$(PYTHON) tests/model/test_model.py
+
+test-units:
+	$(MAKE) -f tests/unit/front_end/Makefile
+	$(PYTHON) tests/unit/back_end/run_back_end.py
+	$(MAKE) -C tests/unit/postprocessor test
+	$(MAKE) -C tests/unit/register_ring test
+
+test-four-state:
+	$(PYTHON) scripts/four_state_sim.py
+	$(PYTHON) scripts/four_state_sim.py --check-faults
+
+# Scan chains of the placed netlist, flushed in shift mode
+scan-sim-placed: place
+	$(PYTHON) scripts/scan_shift_sim.py --odb $(BUILD)/place.odb --from-odb --build build/dft/scan_placed
 
 # ---------------------------------------------------------------- CI ----------
-ci-flow: check-place early check-floorplan test-floorplan-check
+ci-flow: check-place early check-floorplan test-floorplan-check scan-sim-placed

@@ -508,4 +508,69 @@ address and data input comes from a flip-flop with no logic after it.
 12 Floorplan and clocking
 =========================
 
-(To be completed from the flow.)
+12.1 Outline
+------------
+
+The outline is a rectangle 1.4 times as wide as it is high, sized for a
+starting utilization of 53%: standard-cell area after scan insertion plus
+macro area, over core area. The first placement at U = 32 gave 369,566 um2
+of cells and 751,616 um2 of macros, so the core is 1,726.08 x 1,224.72 um
+inside a die of 1,746.24 x 1,247.40 um (53.0%). The cells came out well
+under the plan's 560,000 um2, so the core is lower than the planned
+1,330 um. The flow computes the outline from the synthesized netlist in
+``flow/floorplan.tcl``.
+
+12.2 Macros
+-----------
+
+The macros are placed as listed in the following table. Every SRAM has its
+signal pins on one long edge, so R0 faces them down and MX up.
+
+=====================  ======  ==========================  ==============
+Macros                 Orient  Place                       Between
+=====================  ======  ==========================  ==============
+``bankN_low``          R0      column, bank 0 at the top   60 um channel
+``bankN_high``         MX      below its ``bankN_low``     10 um to next
+``reorder0``           R0      south-east, above           70 um channel
+``reorder1``           MX      south-east, south edge      20 um to east
+=====================  ======  ==========================  ==============
+
+The bank column (913 um) and the reorder pair (344 um) together are taller
+than the core, so the column stands west of the reorder pair, 60 um from it,
+which leaves a west band of 158 um. The plan's 400 um west band does not fit
+at this core height. Each bank channel is an exclusive placement fence that
+holds only the bank's write registers, read-capture flip-flops, clock gates
+and tie cells, and the logic that feeds only that bank. The SRAMs block
+Metal1 to Metal4 and Metal5 runs across them, so no net crosses the column
+upright; write data enters each channel from the west and read data leaves
+it to the east, where the bank selects sit in a fence beside bank 1's
+channel. The corridor between the column and the reorder pair takes no
+cells, so that its tracks carry the nets between the south-west and the
+east band.
+
+12.3 Pins
+---------
+
+Samples, early decisions, ``core_clk`` and ``core_rst_n`` are on the west
+edge at mid-height, the decoded output on the east edge beside the reorder
+pair, the ring on the north edge at its east end, and the test ports on
+the south edge. Pins are on Metal2 and Metal3.
+
+12.4 Power grid
+---------------
+
+Metal1 rails feed the rows and are strapped to TopMetal1, whose straps are
+the block's supply pins. Metal5 straps cross every SRAM's Metal4 supply
+pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and reach the TopMetal1 straps.
+Metal5 carries no power over the channels, which need its tracks for
+signals. TopMetal2 is left to the chip.
+
+12.5 Clocks
+-----------
+
+``core_clk`` has one tree built within the kit's fanout limit of 8. The
+eight SRAM clock pins are held off the tree while it is built and then
+taken from a tree net whose arrival is about 0.5 ns earlier than the
+register leaves, because the SRAMs' read delay and their input hold both
+favour an early macro clock. ``ring_clk`` has its own small tree. The run
+records in ``runs/`` give the register and SRAM arrivals of each run.

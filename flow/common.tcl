@@ -30,9 +30,10 @@ proc read_kit_timing {} {
   }
 }
 
-proc read_constraints {} {
+# After the tree, port budgets count from the registers' mean arrival.
+proc read_constraints {{tree_built 0}} {
   global mode
-  set ::clock_tree_built 0
+  set ::clock_tree_built $tree_built
   read_sdc constraints/cloncurry_sova_$mode.sdc
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 }
@@ -62,8 +63,9 @@ proc dbu {value} {
 }
 
 # ---------------------------------------------------------------- Reports -----
-proc group_worst_slack {group} {
-  set paths [find_timing_paths -path_group $group -sort_by_slack -group_path_count 1]
+proc group_worst_slack {group {corner ""}} {
+  set corner_args [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  set paths [find_timing_paths -path_group $group -sort_by_slack -group_path_count 1 {*}$corner_args]
   if {[llength $paths] == 0} {
     error "path group $group has no path"
   }
@@ -89,8 +91,73 @@ proc report_stage_timing {stage} {
   report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
   report_tns >> $report
   report_worst_slack -max >> $report
+  set channel [open $report a]
+  set acs_slow [group_worst_slack acs_loop slow]
+  set acs_fast [group_worst_slack acs_loop fast]
+  puts $channel [format "acs_loop worst setup slack: slow %.3f ns, fast %.3f ns" $acs_slow $acs_fast]
+  close $channel
   return [dict create setup_wns_ns $worst setup_tns_ns $total \
-            acs_loop_slack_ns $acs hold_wns_ns $hold_worst]
+            acs_loop_slack_ns $acs acs_loop_slow_ns $acs_slow acs_loop_fast_ns $acs_fast \
+            hold_wns_ns $hold_worst \
+            hold_slow_ns [sta::worst_slack -min -corner slow] \
+            hold_fast_ns [sta::worst_slack -min -corner fast]]
+}
+
+# Register and SRAM clock arrivals of each clock at each corner
+proc clock_arrival_ns {pin_name} {
+  sta::worst_slack_cmd max
+  set pin [get_pins $pin_name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times core_clk slow]} { return "" }
+  return [expr {1e9 * [dict get $times core_clk slow]}]
+}
+
+proc report_clock_arrivals {stage} {
+  global build
+  sta::worst_slack_cmd max
+  set metrics [dict create]
+  set means   [dict create]
+  set leads   [dict create]
+  set channel [open $build/$stage.clocks.rpt w]
+  set registers [::clock_arrival::latencies [::clock_arrival::macros]]
+  foreach clock {core_clk ring_clk} {
+    set times [dict create]
+    dict for {pin corners} [dict get $registers $clock] {
+      dict for {corner time} $corners { dict lappend times $corner [expr {1e9 * $time}] }
+    }
+    dict for {corner values} $times {
+      set low  [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts $channel [format "%-8s %-5s registers %5d  arrival min %.3f  mean %.3f  max %.3f  skew %.3f ns" \
+                       $clock $corner [llength $values] $low $mean $high [expr {$high - $low}]]
+      dict set metrics ${clock}_${corner}_insertion_ns [format %.3f $mean]
+      dict set metrics ${clock}_${corner}_skew_ns [format %.3f [expr {$high - $low}]]
+      dict set means $clock $corner $mean
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {A_CLK B_CLK} {
+      if {[$inst findITerm $pin] eq "NULL"} continue
+      set times [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/$pin] vertices] 0] rise 1]
+      foreach corner {slow fast} {
+        if {![dict exists $times core_clk $corner]} continue
+        set arrival [expr {1e9 * [dict get $times core_clk $corner]}]
+        set lead [expr {[dict get $means core_clk $corner] - $arrival}]
+        puts $channel [format "core_clk %-5s SRAM %-58s %.3f ns, %.3f ns ahead of the register mean" \
+                         $corner [$inst getName]/$pin $arrival $lead]
+        dict lappend leads $corner $lead
+      }
+    }
+  }
+  close $channel
+  dict for {corner values} $leads {
+    dict set metrics sram_lead_${corner}_min_ns [format %.3f [tcl::mathfunc::min {*}$values]]
+    dict set metrics sram_lead_${corner}_max_ns [format %.3f [tcl::mathfunc::max {*}$values]]
+  }
+  puts [string trim [exec cat $build/$stage.clocks.rpt]]
+  return $metrics
 }
 
 proc write_metrics {stage metrics} {

@@ -131,6 +131,17 @@ foreach bank [lrange $bank_order 0 end-1] {
   set pair_top $gap_bottom
 }
 
+# The corridor between the column and the reorder pair is the only way up
+# from the south-west into the east band and into the reorder channel's west
+# mouth. It takes no cells, so that its tracks serve those nets.
+set column_east [expr {$column_x + $bank_width}]
+if {$column_bottom < $reorder_top + $column_reorder_gap} {
+  create_blockage -region [list $column_east [expr {$column_bottom - $corridor_margin}] \
+                             $reorder_x [expr {$reorder_top + $corridor_margin}]]
+  puts [format "Corridor: %.1f um wide, %.1f um of overlap, kept free of cells" \
+          [expr {$reorder_x - $column_east}] [expr {$reorder_top - $column_bottom}]]
+}
+
 # ---------------------------------------------------------------- Pins --------
 set die_mid_y [expr {$die_height / 2.0}]
 proc span {from to} { return [format "%.2f-%.2f" $from $to] }

@@ -6,6 +6,7 @@
 source flow/common.tcl
 source flow/scan.tcl
 source flow/ties.tcl
+source flow/fences.tcl
 
 read_db $build/floorplan.odb
 read_kit_timing
@@ -18,9 +19,16 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# ---------------------------------------------------------------- Fences ------
+create_channel_fences
+create_select_fence
+
 # ---------------------------------------------------------------- Global ------
 # Wirelength-driven: setup is repaired once the cells have places.
-global_placement -density $place_density -pad_left $cell_padding -pad_right $cell_padding
+label_unit_sides
+seed_unit_sides
+global_placement -skip_initial_place -density $place_density -pad_left $cell_padding -pad_right $cell_padding
+adopt_channel_cells
 
 # ---------------------------------------------------------------- Scan --------
 stitch_scan_chains
@@ -46,7 +54,8 @@ repair_timing -setup -setup_margin $setup_margin
 report_stage_timing repaired
 
 # ---------------------------------------------------------------- Detailed ----
-detailed_placement
+adopt_channel_cells
+detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 global_connect
 check_placement -verbose

@@ -50,7 +50,8 @@ set bank_channel       60.0
 set bank_pair_gap      10.0
 set reorder_channel    70.0
 set reorder_east_gap   20.0
-set column_reorder_gap 20.0
+set column_reorder_gap 60.0
+set corridor_margin    40.0
 set macro_halo         2.0
 set bank_order         {bank0 bank1 bank2}
 set reorder_order      {reorder0 reorder1}
@@ -79,8 +80,36 @@ set place_density      0.62
 set cell_padding       1
 set setup_margin       0.0
 
+# Channel fences take the logic that feeds only their bank, this deep
+set fence_fanin_levels   3
+# Cells left over the column travel to a channel mouth
+set legalize_displacement {600 300}
+
+# Bank select fence east of bank 1's channel
+set select_fence_gap     5.0
+set select_fence_margin  100.0
+set select_fence_density 0.25
+
+# ---------------------------------------------------------------- Clock tree --
+set cts_root_buffer    sg13g2_buf_16
+set cts_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_cluster_size   8
+set cts_cluster_diameter 60
+set cts_buffer_distance  150
+set macro_clock_pin_names {A_CLK B_CLK}
+set macro_clock_buffer      sg13g2_buf_4
+set macro_clock_buffer_pins {A X}
+# SRAM clock pins ahead of the registers' mean arrival, and a first guess of
+# the branch buffer and wire delay
+set macro_clock_lead   0.5
+set macro_branch_delay 0.25
+set hold_margin        0.05
+
 # ---------------------------------------------------------------- Routing -----
 set min_signal_layer   Metal2
 set max_signal_layer   Metal5
 set min_pin_layer      Metal1
 set layer_adjustments  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_ratio_margin 30
+set droute_iterations  64
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -13,6 +13,7 @@ usage: scripts/scan_shift_sim.py [--netlist FILE.v] [--odb FILE.odb]
                   else one written from --odb with fill, tap and decap removed)
   --odb           placed or routed database (default build/flow/place.odb)
   --build         work folder (default build/dft/scan)
+  --from-odb      write the netlist from --odb even where final.v exists
   --fault         apply one fault file (tests/faults/scan_*.scanfault) to a
                   copy of the netlist; the run must then fail
   --check-faults  run every tests/faults/scan_*.scanfault and pass only if
@@ -907,7 +908,7 @@ def run(args, fault_path=None):
     netlist_path = args.netlist
     if netlist_path is None:
         final = os.path.join(ROOT, "build/flow/final.v")
-        if os.path.exists(final):
+        if os.path.exists(final) and not args.from_odb:
             netlist_path = final
         else:
             odb = os.path.join(ROOT, args.odb)
@@ -1075,6 +1076,7 @@ def main():
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--netlist")
     parser.add_argument("--odb", default="build/flow/place.odb")
+    parser.add_argument("--from-odb", action="store_true")
     parser.add_argument("--build", default="build/dft/scan")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--fault")

@@ -78,3 +78,53 @@ name       = ["ring_*"]
 modes      = ["shift"]
 input_ns   = [0.0, 16.0]
 output_ns  = [0.0, 16.0]
+
+# ---------------------------------------------------------------- Crossings ---
+# Resets assert asynchronously and release through two-stage synchronizers in
+# each domain that reads them, including the other domain's copy.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.first_stage", "u_core_reset.second_stage",
+          "u_register_ring.u_core_reset_to_ring.first_stage", "u_register_ring.u_core_reset_to_ring.second_stage"]
+modes  = ["func"]
+reason = "core reset released by u_core_reset in core_clk and by u_core_reset_to_ring in ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.first_stage", "u_ring_reset.second_stage",
+          "u_register_ring.u_ring_reset_to_core.first_stage", "u_register_ring.u_ring_reset_to_core.second_stage"]
+modes  = ["func"]
+reason = "ring reset released by u_ring_reset in ring_clk and by u_ring_reset_to_core in core_clk"
+
+# In shift mode test_mode bypasses every reset synchronizer, so the reset pins
+# reach the flip-flops directly; the tester holds them through shifting.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers while shifting; the resets are static during shift"
+
+# Handshake toggles, each into a two-stage synchronizer of the reading domain.
+# u_core_ready_sync and u_ring_ready_sync need no entry: they sample the reset
+# synchronizers of their own domain, whose asynchronous side the reset entries
+# cover.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_ring.config_request", "u_register_ring.config_acknowledge",
+          "u_register_ring.capture_request", "u_register_ring.capture_acknowledge"]
+reason = "toggle handshakes of the configuration transfer and the counter capture (u_config_request_sync, u_config_acknowledge_sync, u_capture_request_sync, u_capture_acknowledge_sync)"
+
+# Held data, read only once the synchronized handshake says it is stable.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_ring.transfer_max_flips"]
+to     = ["u_register_ring.shadow_max_flips"]
+reason = "the ring holds transfer_max_flips from the request toggle until the acknowledge; the core shadow register's clock gate opens only on the edge that u_config_request_sync reports"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_ring.hold_count"]
+to     = ["u_register_ring.ring_out_data"]
+reason = "hold registers change only on a capture request and have no reset; the ring reads them after u_capture_acknowledge_sync reports the capture and while u_core_ready_sync shows the core out of reset"

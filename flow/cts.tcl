@@ -1,0 +1,170 @@
+# -----------------------------------------------------------------------------
+# cts.tcl
+# Clock trees, early SRAM branch and timing repair
+# -----------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/fences.tcl
+
+read_db $build/place.odb
+read_kit_timing
+read_constraints
+set block [ord::get_db_block]
+restore_channel_fences
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Shift paths get hold repair too, so the scan enable is left free.
+unset_case_analysis [get_ports $scan_enable_port]
+
+# ---------------------------------------------------------------- SRAM pins ---
+# The tree builder would put the SRAMs on a macro tree of their own and ignores
+# latencies on pins, so their clock pins leave the net until the register tree
+# stands.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin $macro_clock_pin_names {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend macro_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "CTS: [llength $macro_clock_pins] SRAM clock pins held off the tree"
+
+# ---------------------------------------------------------------- Trees -------
+# The kit's fanout limit of 8 binds the clock buffers too.
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance -apply_ndr none -dont_use_dummy_load
+repair_clock_nets
+adopt_channel_cells
+detailed_placement -max_displacement $legalize_displacement
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_mean [expr {1e9 * [dict get [lindex [::clock_arrival::measure core_clk] 2] slow]}]
+puts [format "CTS: register mean arrival %.3f ns at the slow corner" $register_mean]
+
+# ---------------------------------------------------------------- SRAM branch -
+# Each pair's two clock pins hang on one buffer in its channel, fed from the
+# tree net whose arrival leaves the pins about macro_clock_lead ahead of the
+# registers' mean. The first try assumes the buffer and wire take
+# macro_branch_delay; later tries correct by the error measured.
+# Taps lie on the ungated tree: nets reached from the clock port through
+# buffers alone. A net behind a clock gate would stop the SRAM's clock.
+proc tree_taps {} {
+  set block [ord::get_db_block]
+  set taps {}
+  set pending [list [[$block findBTerm core_clk] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set arrival [clock_arrival_ns [$inst getName]/[[$output getMTerm] getName]]
+        if {$arrival eq ""} continue
+        lassign [$inst getLocation] x y
+        lappend taps [list [$output getNet] $arrival $x $y]
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  return $taps
+}
+
+set taps [tree_taps]
+puts "CTS: [llength $taps] tree nets to tap"
+set target [expr {$register_mean - $macro_clock_lead}]
+set macro_buffers {}
+foreach pair [concat $bank_order reorder] {
+  set macros [bank_macros $pair]
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $macro_clock_pins {
+    if {[$iterm getInst] ni $macros} continue
+    lappend pins $iterm
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $pins]}]
+  set y [expr {$sum_y / [llength $pins]}]
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] macro_clock_${pair}]
+  $buffer setLocation $x [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  [$block findGroup ${pair}_channel] addInst $buffer
+  set output [odb::dbNet_create $block macro_clock_${pair}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm [lindex $macro_clock_buffer_pins 1]] connect $output
+  foreach iterm $pins { $iterm connect $output }
+  lappend macro_buffers [list $pair $buffer $pins $x $y]
+}
+
+# Choose a tap for each buffer, measure, and correct twice
+set corrections [dict create]
+for {set round 0} {$round < 3} {incr round} {
+  foreach entry $macro_buffers {
+    lassign $entry pair buffer pins x y
+    set input [$buffer findITerm [lindex $macro_clock_buffer_pins 0]]
+    set correction [expr {[dict exists $corrections $pair] ? [dict get $corrections $pair] : $macro_branch_delay}]
+    set wanted [expr {$target - $correction}]
+    set best {}
+    foreach tap $taps {
+      lassign $tap net arrival tap_x tap_y
+      # One nanosecond of error weighs as much as two millimetres of wire.
+      set score [expr {abs($arrival - $wanted) + (abs($tap_x - $x) + abs($tap_y - $y)) / 2.0e6}]
+      if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $net $arrival] }
+    }
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect [lindex $best 1]
+    dict set chosen $pair [lindex $best 2]
+  }
+  estimate_parasitics -placement
+  foreach entry $macro_buffers {
+    lassign $entry pair buffer pins
+    set arrival [clock_arrival_ns [[[lindex $pins 0] getInst] getName]/[[[lindex $pins 0] getMTerm] getName]]
+    dict set corrections $pair [expr {$arrival - [dict get $chosen $pair]}]
+    puts [format "CTS: round %d %-8s tap %.3f ns, SRAM pins %.3f ns, %.3f ns ahead of the registers" \
+            $round $pair [dict get $chosen $pair] $arrival [expr {$register_mean - $arrival}]]
+  }
+}
+
+# ---------------------------------------------------------------- Budgets -----
+# Port budgets now count from the registers' mean arrival.
+read_constraints 1
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports $scan_enable_port]
+estimate_parasitics -placement
+report_stage_timing tree
+
+# ---------------------------------------------------------------- Repair ------
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+report_stage_timing cts_repaired
+
+adopt_channel_cells
+detailed_placement -max_displacement $legalize_displacement
+global_connect
+check_placement -verbose
+
+estimate_parasitics -placement
+set timing [report_stage_timing cts]
+set clocks [report_clock_arrivals cts]
+
+write_metrics cts [dict merge $timing $clocks [dict create \
+  instances [llength [$block getInsts]] \
+  utilization_pct [format %.2f [expr {100.0 * [rsz::utilization]}]]]]
+write_db $build/cts.odb

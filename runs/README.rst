@@ -1,0 +1,36 @@
+Implementation runs
+===================
+
+Each run that decided something has a record beside this file. Slack is at
+the slow corner for setup and the worse of both corners for hold, from the
+flow's own parasitics unless the row says sign-off (extracted). Overflow is the global
+router's total; DRC is the detailed router's marker count. Area is the
+standard-cell area without fill.
+
+The table lists the runs in order.
+
+====  ===========================  ========  ========  ========  ========  =====  =========  ==========
+Run   Stage and change             WNS ns    TNS ns    Hold ns   Overflow  DRC    Area um2   Record
+====  ===========================  ========  ========  ========  ========  =====  =========  ==========
+01    place, no fences             -0.070    -0.88     -0.725    1,389     n/a    369,566    02
+01    global route on it           -7.95     -331.7    -0.718    1,389     n/a    n/a        02
+02    place, channel fences        -0.296    -5.27     -0.723    0         n/a    n/a        02
+02    global route on it           -2.44     -133.8    -0.711    0         n/a    n/a        02
+03    clock tree and repair        0.000     0.00      0.048     n/a       n/a    n/a        03
+04    global route after tree      -2.639    -130.37   -0.237    0         n/a    n/a        04
+04    repaired at global route     0.010     0.00      -0.037    0         n/a    n/a        04
+04    detailed route, fill         0.041     0.00      0.016     0         0      n/a        04
+05    sign-off on run 04           -2.17     -54.84    -0.170    0         0      n/a        05
+06    tree with ungated SRAM taps  0.000     0.00      0.046     n/a       n/a    n/a        03
+06    repaired at global route     -0.373    -0.98     -0.183    0         n/a    n/a        05
+====  ===========================  ========  ========  ========  ========  =====  =========  ==========
+
+Records:
+
+* ``02_channel_fences.rst``: congestion over the bank column and its cure.
+* ``03_clock_tree.rst``: clock trees, the early SRAM branch and repair.
+* ``04_route.rst``: global and detailed routing, antennas, fill and GDS.
+* ``05_signoff.rst``: the first full sign-off run and its misses.
+
+Pictures: ``place_baseline.png`` (placement before the fences),
+``place_fenced.png`` (after) and ``route_final.png`` (routed, with fill).
