@@ -146,7 +146,7 @@ def test_best_state_ties_to_lowest_index():
 def test_noise_free_stream_decodes_exactly():
     pattern = [0, 0, 1, 1, 1, 0, 0, 0, 0, 1, 1, 0, 0, 1, 1, 1, 1, 1, 0, 0, 0]
     bits = (pattern * 400)[:4 + 2 * 3000]
-    result = model.run_stream(ideal_samples(bits))
+    result = model.run_stream(ideal_samples(bits), window=24)
     for step, pair in enumerate(result["early"]):
         assert pair == (bits[4 + 2 * step], bits[5 + 2 * step]), step
     segments = result["decoded_limit"] // 244
@@ -233,7 +233,7 @@ def test_cut_block_is_failed_in_stream():
     stimulus = [(0, 0, 0)] * 3000
     for step in (1000, 1064, 1100):
         stimulus[step] = (0, 0, 1)
-    result = model.run_stream(stimulus)
+    result = model.run_stream(stimulus, window=24)
     assert result["decoded_limit"] == 11 * 244
     assert result["sync_faults"] == 1
     blocks = result["blocks"]
