@@ -118,9 +118,9 @@ candidates are formed from these sums.
 
 Path metrics are 12-bit unsigned values taken modulo 4096. They are 0 for
 every state after reset. Metric *A* is smaller than metric *B* when
-:math:`(A - B) \bmod 4096 \ge 2048` (the value 2048 itself never occurs,
+:math:`(A - B) \;\mathrm{mod}\; 4096 \ge 2048` (the value 2048 itself never occurs,
 because of the spread bound below); they are equal when :math:`A = B`. The
-difference of two metrics is :math:`D = (A - B) \bmod 4096` read as a 12-bit
+difference of two metrics is :math:`D = (A - B) \;\mathrm{mod}\; 4096` read as a 12-bit
 signed number. Because every state reaches every other within 6 radix-2
 steps, the spread of the metrics stays below 6 x 63 = 378, far inside the
 range of the modulo compare, and no normalization is needed.
@@ -261,7 +261,7 @@ path on the word's two bits.
 ---------------
 
 The reliability of a path bit in word *k* is the smallest difference among
-the competitors from words *k*+1 to *k*+U/2 whose bit at that position
+the competitors from words *k* + 1 to *k* + U/2 whose bit at that position
 differs from the path's, and 31 where none differs.
 
 7.3 Worked example
@@ -331,7 +331,7 @@ The list holds the eight block positions with the smallest pairs
 (reliability, *p*), ordered by that pair; its entries have ranks 0 to 7. A
 flip set is a set of 1 to *F* list entries, where *F* is the configured
 largest flip set (0 to 3, 3 after reset), so there are at most 92 sets. A set
-clears the syndrome when the sum of :math:`x^{127-p} \bmod (x^4+x+1)` over
+clears the syndrome when the sum of :math:`x^{127-p} \;\mathrm{mod}\; (x^4+x+1)` over
 its positions equals the syndrome. Among the sets that clear it, the one
 with the smallest sum of reliabilities is chosen; on equal sums the smaller
 set, then the set whose ranks, in ascending order, come first
@@ -574,3 +574,14 @@ taken from a tree net whose arrival is about 0.5 ns earlier than the
 register leaves, because the SRAMs' read delay and their input hold both
 favour an early macro clock. ``ring_clk`` has its own small tree. The run
 records in ``runs/`` give the register and SRAM arrivals of each run.
+
+13 RTL freeze
+=============
+
+The RTL is frozen at commit c694dd3. At that RTL the outline that the 53%
+rule yields is a die of 1,746.24 x 1,247.40 um with a core of
+1,726.08 x 1,224.72 um (section 12.1), and the outline is fixed from here
+on. The routed runs so far call for no RTL change: their misses are in
+repair, clock structure and the SRAM clock taps. A later change to the RTL
+needs a reason from a report, a review or a failing test, named in its
+commit.

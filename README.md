@@ -61,7 +61,8 @@ figure and cause. The open items are:
 The synthesized size is 19,693 logic cells at U = 32, the largest window
 that the specification allows; no U in the range reaches the planned
 30,000 cells (see the specification, section 11.1). The block is flat, so
-flat timing across a hierarchy does not apply. The RTL is not frozen yet.
+flat timing across a hierarchy does not apply. The RTL is frozen at commit
+c694dd3 (specification, section 13), with the outline it yields.
 
 ## Building and testing
 
