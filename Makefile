@@ -17,7 +17,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl
 SDC         := constraints/cloncurry_sova_func.sdc constraints/cloncurry_sova_shift.sdc
 OPENROAD    := openroad -exit -no_init -threads 8
 
-.PHONY: all synth floorplan place image cts groute route gds signoff scan-sim four-state \
+.PHONY: all synth floorplan place image cts groute route eco gds signoff scan-sim four-state \
         check-targets test-targets-check check-place early check-floorplan test-floorplan-check \
         test-flow-checks test test-model test-units test-four-state scan-sim-placed ci-flow
 
@@ -68,11 +68,19 @@ groute: cts
 route: groute
 	$(STAGE) route --build $(BUILD) \
 	  --inputs $(BUILD)/groute.odb flow/route.tcl $(FLOW_COMMON) $(SDC) \
-	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v \
+	  --outputs $(BUILD)/route.odb \
 	  -- $(OPENROAD) flow/route.tcl
 	@grep -E "setup WNS|overflow|Route:|ahead of the register mean|skew" $(BUILD)/route.log | tail -n 14
 
-gds: route
+# Repair on extracted parasitics, routed again; writes the final views
+eco: route
+	$(STAGE) eco --build $(BUILD) \
+	  --inputs $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC) \
+	  --outputs $(BUILD)/eco.odb $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v \
+	  -- $(OPENROAD) flow/eco.tcl
+	@grep -E "setup WNS|ECO:|ahead of the register mean|skew" $(BUILD)/eco.log | tail -n 24
+
+gds: eco
 	$(STAGE) gds --build $(BUILD) \
 	  --inputs $(BUILD)/final.def flow/gds.py flow/settings.tcl \
 	  --outputs $(BUILD)/final.gds \
@@ -81,12 +89,19 @@ gds: route
 # ---------------------------------------------------------------- Sign-off ----
 # Every stage from the sources, then the full sign-off run and the project's
 # own scan and four-state simulations.
-signoff: gds check-targets scan-sim four-state
-	signoff run $(SIGNOFF) 2>&1 | tee $(BUILD)/signoff.log
-	@tail -n 1 $(BUILD)/signoff.log | grep -qE "SIGNOFF (PASS|OPEN)" || \
-	  { echo "signoff: verdict is not SIGNOFF PASS or OPEN" >&2; exit 1; }
+# A miss of one of the project's own checks does not stop the sign-off run;
+# the target fails at the end if anything missed.
+signoff: gds
+	@status=0; \
+	 $(MAKE) check-targets || status=1; \
+	 $(MAKE) scan-sim || status=1; \
+	 $(MAKE) four-state || status=1; \
+	 { signoff run $(SIGNOFF) --record 2>&1 || true; } | tee $(BUILD)/signoff.log; \
+	 tail -n 1 $(BUILD)/signoff.log | grep -qE "SIGNOFF (PASS|OPEN)" || \
+	   { echo "signoff: verdict is not SIGNOFF PASS or OPEN" >&2; status=1; }; \
+	 exit $$status
 
-scan-sim: route
+scan-sim: eco
 	@test -f scripts/scan_shift_sim.py || { echo "scan-sim: scripts/scan_shift_sim.py is missing" >&2; exit 1; }
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(BUILD)/final.v --odb $(BUILD)/final.odb
 
@@ -94,11 +109,11 @@ four-state:
 	@test -f scripts/four_state_sim.py || { echo "four-state: scripts/four_state_sim.py is missing" >&2; exit 1; }
 	$(PYTHON) scripts/four_state_sim.py
 
-check-targets: route
+check-targets: eco
 	$(PYTHON) scripts/check_targets.py --build $(BUILD) --settings flow/settings.tcl
 
 # Each planted fault must make its own target fail.
-test-targets-check: route
+test-targets-check: eco
 	@mkdir -p $(BUILD)/faults
 	@for check in aspect utilization pins layers skew insertion sram_lead acs_slow acs_fast; do \
 	   if $(PYTHON) scripts/check_targets.py --build $(BUILD) --settings flow/settings.tcl \

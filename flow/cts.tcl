@@ -38,11 +38,101 @@ foreach inst [$block getInsts] {
 puts "CTS: [llength $macro_clock_pins] SRAM clock pins held off the tree"
 
 # ---------------------------------------------------------------- Trees -------
+# Nets of the tree: from the clock ports through buffers, inverters and clock
+# gates
+proc clock_tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set pending {}
+  foreach port {core_clk ring_clk} { lappend pending [[$block findBTerm $port] getNet] }
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|inv|lgcp|slgcp)_} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      }
+    }
+  }
+  return $nets
+}
+
+# Halve a set of load pins along its wider side until each part fits
+proc split_loads {loads limit} {
+  if {[llength $loads] <= $limit} { return [list $loads] }
+  set points {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $index $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_loads [lrange $sorted $half end] $limit]]
+}
+
+# The tree builder leaves the root of a small gated branch driving up to 16
+# loads over 100 um and more, which breaks the fanout limit and the clock
+# slew at the registers. Such a net gets a buffer for each group of at most
+# cts_cluster_size nearby loads, level by level, until every net fits.
+proc split_clock_fanout {} {
+  global cts_cluster_size split_clock_buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $split_clock_buffer]
+  set added 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach net [clock_tree_nets] {
+      set loads [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
+      if {[llength $loads] <= $cts_cluster_size} continue
+      foreach group [split_loads $loads $cts_cluster_size] {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+          lassign [$iterm getAvgXY] found x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        set name clock_split_$added
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $output
+        }
+        incr added
+      }
+      puts [format "CTS: %-60s %3d loads split into %d groups" [$net getName] [llength $loads] \
+              [llength [split_loads $loads $cts_cluster_size]]]
+      set changed 1
+    }
+  }
+  puts "CTS: $added buffers added to keep clock fanout within $cts_cluster_size"
+}
+
 # The kit's fanout limit of 8 binds the clock buffers too.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none -dont_use_dummy_load
+split_clock_fanout
 repair_clock_nets
 adopt_channel_cells
 detailed_placement -max_displacement $legalize_displacement
@@ -72,11 +162,14 @@ proc tree_taps {} {
       if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
       foreach output [$inst getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        lappend pending [$output getNet]
+        # A full net would break the fanout limit with the branch buffer.
+        set loads [llength [lmap load [[$output getNet] getITerms] {if {![$load isInputSignal]} continue; set load}]]
+        if {$loads >= $::cts_cluster_size} continue
         set arrival [clock_arrival_ns [$inst getName]/[[$output getMTerm] getName]]
         if {$arrival eq ""} continue
         lassign [$inst getLocation] x y
         lappend taps [list [$output getNet] $arrival $x $y]
-        lappend pending [$output getNet]
       }
     }
   }

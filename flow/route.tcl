@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # route.tcl
-# Detailed route, second antenna round and final views
+# Detailed route and second antenna round
 # -----------------------------------------------------------------------------
 
 source flow/common.tcl
@@ -37,12 +37,11 @@ if {$antenna_nets > 0} {
 puts "Route: $antenna_nets nets break the antenna rules"
 
 # ---------------------------------------------------------------- Save --------
-# The database and DEF are written before extraction.
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells $fill_cells $build/final.v
+# The ECO stage repairs this database on extracted parasitics and writes the
+# final views.
+write_db $build/route.odb
 
-# Placement parasitics; sign-off extracts the routed wires.
+# Placement parasitics
 estimate_parasitics -placement
 set timing [report_stage_timing route]
 set clocks [report_clock_arrivals route]

@@ -96,6 +96,7 @@ set cts_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_cluster_size   8
 set cts_cluster_diameter 60
 set cts_buffer_distance  150
+set split_clock_buffer   sg13g2_buf_8
 set macro_clock_pin_names {A_CLK B_CLK}
 set macro_clock_buffer      sg13g2_buf_4
 set macro_clock_buffer_pins {A X}

@@ -3,9 +3,9 @@ Implementation runs
 
 Each run that decided something has a record beside this file. Slack is at
 the slow corner for setup and the worse of both corners for hold, from the
-flow's own parasitics unless the row says sign-off (extracted). Overflow is the global
-router's total; DRC is the detailed router's marker count. Area is the
-standard-cell area without fill.
+flow's own parasitics unless the row says extracted or sign-off. Overflow is
+the global router's total; DRC is the detailed router's marker count. Area is
+the standard-cell area without fill.
 
 The table lists the runs in order.
 
@@ -23,6 +23,14 @@ Run   Stage and change             WNS ns    TNS ns    Hold ns   Overflow  DRC  
 05    sign-off on run 04           -2.17     -54.84    -0.170    0         0      n/a        05
 06    tree with ungated SRAM taps  0.000     0.00      0.046     n/a       n/a    n/a        03
 06    repaired at global route     -0.373    -0.98     -0.183    0         n/a    n/a        05
+07    tree, gated roots split      0.000     0.00      0.046     n/a       n/a    n/a        07
+07    global route after tree      -3.318    -170.72   -0.308    0         n/a    n/a        07
+07    repaired at global route     -0.324    -0.72     0.034     0         n/a    n/a        07
+07    detailed route, fill         0.024     0.00      0.046     0         0      n/a        07
+07    same, extracted              -3.148    -83.54    -0.192    0         0      n/a        07
+07    ECO round, extracted         -1.412    -38.30    0.023     0         0      446,710    07
+07    second ECO round, trial      -0.318    -4.76     0.029     0         0      n/a        07
+08    sign-off on run 07           -1.264    -29.04    0.034     0         0      446,710    08
 ====  ===========================  ========  ========  ========  ========  =====  =========  ==========
 
 Records:
@@ -31,6 +39,9 @@ Records:
 * ``03_clock_tree.rst``: clock trees, the early SRAM branch and repair.
 * ``04_route.rst``: global and detailed routing, antennas, fill and GDS.
 * ``05_signoff.rst``: the first full sign-off run and its misses.
+* ``07_eco.rst``: split gated clock roots, the rebuild and the ECO stage.
+* ``08_signoff.rst``: full sign-off of run 07, with the record written.
 
 Pictures: ``place_baseline.png`` (placement before the fences),
-``place_fenced.png`` (after) and ``route_final.png`` (routed, with fill).
+``place_fenced.png`` (after) and ``route_final.png`` (run 07 after the ECO,
+routed, with fill).

@@ -75,7 +75,8 @@ def main():
 
     settings = read_settings(arguments.settings)
     floorplan = read_json(os.path.join(arguments.build, "floorplan.metrics.json"))
-    route = read_json(os.path.join(arguments.build, "route.metrics.json"))
+    # Clock and loop figures of the final layout, on extracted parasitics
+    route = read_json(os.path.join(arguments.build, "eco.metrics.json"))
     die, pins, layers = read_final_def(os.path.join(arguments.build, "final.def"))
     inject = arguments.inject
 
