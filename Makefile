@@ -261,3 +261,5 @@ scan-sim-placed: place
 
 # ---------------------------------------------------------------- CI ----------
 ci-flow: check-place early check-floorplan test-floorplan-check scan-sim-placed
+
+include eco/eco.mk
