@@ -649,3 +649,118 @@ Instance names are those inside ``register_ring``.
      - qualified
      - read select gated by ``u_capture_acknowledge_sync`` and
        ``u_core_ready_sync``
+
+10 Release 1.1
+==============
+
+Release 1.1 adds the erasure of failed blocks. Everything in sections 1 to
+9 holds for release 1.1 except what this section changes. In function
+mode, a drive controller that never sets ERASE_FAILED sees release 1.0's
+behaviour at every port and in every register. In shift mode the scan
+chains hold the new registers (section 10.7).
+
+10.1 Register map
+-----------------
+
+Only CONTROL changes. Its row in the register map becomes the following.
+
+=========  ===============  ======  ======  ==================================
+Address    Name             Access  Domain  Content
+=========  ===============  ======  ======  ==================================
+0x01       CONTROL          R/W     ring    [1:0] largest flip set, 3 after
+                                            reset; [2] ERASE_FAILED, 0 after
+                                            reset; [7:3] read 0, ignored on
+                                            write
+=========  ===============  ======  ======  ==================================
+
+10.2 CONTROL
+------------
+
+CONTROL[1:0] is the largest flip set *F*, as in section 6.2. CONTROL[2],
+ERASE_FAILED, set to 1 makes every failed block leave with reliability 0
+(section 10.4). A ring reset clears it. A CONTROL write sets both fields at
+once, and a read returns both.
+
+10.3 Configuration transfer
+---------------------------
+
+The transfer word carries CONTROL[2:0], and the core applies both fields at
+one edge. Section 6.5 holds with one addition. Let A be the edge at which a
+word that changes ERASE_FAILED is applied. Every word captured at an edge K
+after A is applied at edge max(K + 4, A + 105) and acknowledged then,
+whether or not it changes ERASE_FAILED again. A word captured more than 100
+edges after A is applied at K + 4, as in release 1.0.
+
+The bounds on the time from a CONTROL write, or from the end of a ring
+reset, to the applied configuration (sections 3, 6.5 and 8.1) hold unless a
+change of ERASE_FAILED was applied less than 105 ``core_clk`` periods
+earlier. The word then takes up to 105 periods (750 ns at the nominal
+clock) from that change, and CONFIG_APPLIED reads 0 until it is applied. A
+ring reset that asserts before edge max(K + 2, A + 103) discards a waiting
+word, as a reset before K + 2 does in section 7, and the word sent after the
+reset follows the same rule.
+
+A core reset returns the core to its reset configuration, *F* = 3 and
+ERASE_FAILED = 0, and clears any change on its way, so the bound of section
+3 after a core reset holds as in release 1.0. The whole configuration is
+sent again after the reset ends, and marks are ignored until it has been
+applied, so no block is framed with the reset value.
+
+10.4 Decoded output
+-------------------
+
+Section 4 holds, with one addition. The block's ERASE_FAILED value is the
+one applied in the core when the block's analysis begins, by the same rule
+as the largest flip set, and both change at the same block boundary. For a
+word applied at edge A, a block whose first step is on the decoded port
+from edge A + 104 on uses the new values, and a block whose first step is
+there at edge A + 103 or earlier uses the old ones. Under a value of 1, every step of a block that is
+output with ``decoded_block_failed`` high carries 0 on both
+``decoded_reliability_0`` and ``decoded_reliability_1``. This includes a
+block cut short by a restart. Passed and corrected blocks keep their
+reliabilities. Bits, flags, the decoded latency and the early decisions are
+unchanged.
+
+10.5 Requests that meet
+-----------------------
+
+The following table adds release 1.1's rows to the table of section 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - A
+     - B
+     - Outcome
+   * - Block analysis in progress
+     - CONTROL write that changes ERASE_FAILED, applied meanwhile
+     - The block keeps the value applied when its analysis began. The new
+       value takes effect at a block boundary in forward order, for failed
+       and cut blocks alike.
+   * - Change of ERASE_FAILED applied at edge A
+     - Next configuration word captured at edge K
+     - Applied at edge max(K + 4, A + 105), whatever it carries.
+   * - Configuration word captured at edge K, waiting for A + 105
+     - Ring reset asserted
+     - Discarded if the reset asserts before edge max(K + 2, A + 103), and
+       applied at A + 105 if later. A discarded word is gone before the
+       word sent after the ring reset can reach the core, which then
+       applies that word by the same rule.
+   * - ERASE_FAILED at 1
+     - Core reset asserted
+     - The core returns to 0. CONTROL keeps 1, which is sent again and
+       applied after the reset ends, before the first mark is accepted.
+   * - ERASE_FAILED at 1
+     - Ring reset asserted
+     - CONTROL returns to 0 with *F* = 3, and that word is sent after the
+       ring reset ends. Until it is applied, blocks keep the core's
+       applied value 1. A word captured at K with the ring reset before
+       K + 2 is discarded, as in section 7.
+
+10.6 Clock-domain crossings
+---------------------------
+
+``transfer_erase_failed`` crosses to the core beside
+``transfer_max_flips[1:0]`` and is qualified in the same way: its shadow
+register ``shadow_erase_failed`` sits behind ``u_shadow_gate``.

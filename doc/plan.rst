@@ -465,6 +465,13 @@ read for output 3S + 115 cycles after it, so a slot holds a step for at most
 2S + 114 = 594 cycles at U = 32 (at most 610 at U = 16), against 1,024
 steps of capacity.
 
+The output pass trails the analysis pass by 51 words, an odd number so that
+the two passes read different macros in every cycle. A step is therefore
+read for output exactly 102 cycles after it was read for analysis, and a
+block's first step reaches the output stage 102 cycles after the block
+analyzer took it. It is loaded into the decoded port registers one edge
+later, 103 edges after its analysis began.
+
 11.4 Latencies
 --------------
 
@@ -588,7 +595,10 @@ Region          Trunk path from the root                             Registers
 ==============  ===================================================  ===========
 
 A trunk has a repeater at each bend and at most 600 um between repeaters,
-so that its wire follows the path that was placed. At the end of each trunk a driver at the
+so that its wire follows the path that was placed. The bank channels are
+784 um long, so repeaters stand inside their fences. A clock cell placed
+inside a fence joins the fence's group, which keeps the legaliser from
+pushing it out. At the end of each trunk a driver at the
 centre of the region's sinks feeds the region's clock gates and one buffer
 for its registers, and the tree builder builds only below these, within the
 kit's fanout limit of 8. Delay buffers then balance the branches of each
@@ -615,6 +625,16 @@ held by ``scripts/check_targets.py``: ``core_clk`` register skew at most
 0.75 ns, mean insertion delay at most 2.6 ns, and every SRAM clock pin 0.3
 to 0.8 ns ahead of the register mean.
 
+The SRAM lead is measured against the mean arrival of every ``core_clk``
+register, not of the registers in the SRAM's own channel. The ECO's band of
+0.35 to 0.65 ns is where it leaves a branch alone, and the target of 0.3 to
+0.8 ns is what the check holds. In run 17 a bank channel's mean lies within
+0.06 ns of the overall mean and its spread is at most 0.115 ns, so a
+channel's earliest register can arrive up to about 0.16 ns before the
+overall mean, and the lead against it can be that much smaller than the
+figure given. Sign-off's hold and setup checks on the SRAM
+pins judge the outcome directly.
+
 13 RTL freeze and release
 =========================
 
@@ -628,3 +648,121 @@ reason from a report, a review or a failing test, named in its commit.
 Release 1.0 is commit e0badfd (tag ``v1.0``). Its layout is the one that
 commit fd30d38 builds, signed off by run 17, and it adds the committed
 views and their comparison with the rebuilt ones.
+
+14 Release 1.1: erasure of failed blocks
+========================================
+
+14.1 Function
+-------------
+
+The drive's outer decoder treats a bit of reliability 0 as an erasure.
+Release 1.1 adds ERASE_FAILED, CONTROL[2], which is 0 after a ring reset.
+Under a setting of 1, every step of a block that is output with
+``decoded_block_failed`` high carries reliability 0 on both
+``decoded_reliability_0`` and ``decoded_reliability_1``. A block that is cut
+short by a restart is failed and is erased as well. Bits, block flags,
+passed and corrected blocks, the latencies and the throughput are those of
+release 1.0. The interface document, section 10, gives the register and
+port behaviour as a difference from release 1.0.
+
+The setting travels with the largest flip set in the configuration word,
+which grows from two bits to three, and applies to a block by the same rule:
+the value applied in the core when the block's analysis begins (section
+9.3).
+
+14.2 Logic
+----------
+
+The analysis pass reads a step exactly 102 cycles before the output pass
+(section 11.3), so the value that a block's analysis began with is the
+applied value 102 cycles before the block's first step reaches the output
+stage. The register ring keeps an output copy of the applied bit, which
+follows it through a 7-bit counter, and the postprocessor takes the copy
+with a block's first step at its port stage.
+
+Let A be the edge at which a word that changes ERASE_FAILED is applied. The
+counter is loaded at A + 1 and the copy changes at A + 103. A block whose
+analysis begins at edge A + 1 or later, which is the first block that uses
+the new largest flip set as well, has its first step loaded into the port
+registers at A + 104 or later and uses the new value. A block whose first
+step is loaded at A + 103 or earlier uses the old value. The largest flip
+set and ERASE_FAILED therefore change at the same block boundary.
+
+The copy can follow one change at a time. Every word that is captured after
+A and before the copy has caught up waits in the core with its apply
+counter at 2, and is applied at edge max(K + 4, A + 105), where K is its
+capture edge, whether or not it changes ERASE_FAILED again. The core
+discards a waiting word when it sees a ring reset, as release 1.0 does
+before K + 4, so a reset that asserts before edge max(K + 2, A + 103)
+discards it. The word sent after the ring reset follows the same rule. A core reset
+clears the applied value, the copy and the counter together, so no change
+is on its way after a core reset. Words captured more than 100 edges after
+a change, and every word while the setting keeps its value, are applied at
+K + 4 as in release 1.0.
+
+The change adds 14 flip-flops, which are listed in the following table.
+
+=============================================  ========  ==================  ========
+Register                                       Domain    Clock               Reset
+=============================================  ========  ==================  ========
+``u_register_ring.frame_write_data[2]``        ring      data byte gate      ring
+``u_register_ring.control_erase_failed``       ring      CONTROL gate        ring
+``u_register_ring.transfer_erase_failed``      ring      transfer gate       ring
+``u_register_ring.shadow_erase_failed``        core      shadow gate         none
+``u_register_ring.applied_erase_failed``       core      configuration gate  core
+``u_register_ring.erase_delay[6:0]``           core      ``core_clk``        core
+``u_register_ring.erase_failed``               core      ``core_clk``        core
+``u_parity_postprocessor.block_erase``         core      ``core_clk``        core
+=============================================  ========  ==================  ========
+
+The data inputs of 13 existing flip-flops change. The two bits of
+``apply_wait`` hold while a word waits. The ten reliability port registers
+are cleared for a failed block under a setting of 1. ``ring_out_data[2]``
+carries CONTROL[2] in the data byte of a CONTROL read. No other register and
+no port changes.
+
+14.3 ECO
+--------
+
+Release 1.0 stays as it is: ``make signoff`` rebuilds and signs it off. The
+RTL, model and testbench changes are a patch in ``eco/``, which ``make``
+applies to a copy of the sources in ``build/eco/src``. Synthesis of the
+patched RTL with release 1.0's script is the reference netlist for the
+equivalence check, and gives the new registers their names.
+
+A scripted stage reads release 1.0's final database and makes the change in
+place. The new flip-flops are placed in free sites beside their loads, the
+register ring's flip-flops in the north band and ``block_erase`` beside the
+reliability port registers at the east edge. Only fill cells make way for
+them, and every existing cell keeps its place. The new logic is built in
+front of the changed data pins from the output pins of existing flip-flops
+and ports. Each new flip-flop is a scan flip-flop on the leaf net of its own
+clock region, or of its gate, that is nearest to it and still has room
+under the kit's fanout limit of 8. Many leaves of release 1.0 already
+drive 8 sinks, so a new flip-flop whose nearest leaf is full takes the
+nearest one with room, or a new leaf buffer on the same branch. It joins a scan chain of
+its own clock domain, at the link beside it. The touched nets are then
+routed again incrementally, with antenna repair after the last reroute, and
+are extracted. Repair is limited to the new and changed nets. The stage
+writes its own database, GDS and views.
+
+The ECO has its own sign-off configuration, with the same limits as release
+1.0. Its ``[frozen]`` table keeps the ports, pins, pin order, outline,
+placement and clock tree of release 1.0, except the cells that the change
+adds. Its goals, set before the first run, follow from the change. The
+following table gives them.
+
+====================  =======  ====================================================
+Figure                Bound    Basis
+====================  =======  ====================================================
+``cells_moved``       0        no start cell moves
+``cells_removed``     0        logic is added in front of existing pins; fill cells
+                               are not counted
+``cells_added``       100      14 flip-flops, about 45 logic cells, and room for
+                               hold buffers and antenna diodes
+``nets_rerouted``     300      about 70 new nets, about 90 existing nets that gain
+                               a pin, and room for the router's neighbours
+``clock_skew_ns``     0.30     release 1.0's 0.273 ns at slow, with at most 8 sinks
+                               on a leaf after the new flip-flops join
+``clock_latency_ns``  2.0      release 1.0's 1.965 ns at slow
+====================  =======  ====================================================

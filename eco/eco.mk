@@ -10,7 +10,7 @@ ECO_SIGNOFF := signoff/cloncurry_sova_erasure.toml
 ECO_FILES    = $(shell find rtl tb model tests scripts -type f -not -path '*/__pycache__/*' | sort) design.json
 
 .PHONY: eco-source eco-synth eco-layout eco-gds eco-views eco-signoff test-eco eco-scan-sim eco-four-state \
-        eco-check-targets
+        eco-check-targets eco-power-sources test-power-sources
 
 # ---------------------------------------------------------------- Sources -----
 eco-source:
@@ -36,3 +36,25 @@ test-eco: eco-source
 	  2>&1 | tee build/signoff/test_eco.log
 	@tail -n 1 build/signoff/test_eco.log | grep -q "SIGNOFF PARTIAL" || \
 	  { echo "test-eco: sign-off verdict is not SIGNOFF PARTIAL" >&2; exit 1; }
+
+# ---------------------------------------------------------------- Supply ------
+# Feed points of the static drop at the chip's TopVia2 crossings, from 1.0's
+# straps, which the ECO leaves as they are
+ECO_POWER := signoff/cloncurry_sova_erasure_power.toml
+
+eco-power-sources:
+	$(PYTHON) scripts/power_sources.py --def $(BUILD)/final.def --out $(ECO_POWER)
+
+# Each bad plan must make the generator fail with its own message.
+test-power-sources:
+	@mkdir -p $(ECO_BUILD)/faults
+	@for fault in "pitch|--pitch 604.8|has no crossing" "offset|--offset 10|only partly crosses" \
+	              "mirror|--offset 37.8|MX: VSS strap" "width|--width 1.0|under the minimum"; do \
+	   IFS='|' read -r name options expected <<< "$$fault"; \
+	   log=$(ECO_BUILD)/faults/power_sources_$$name.log; \
+	   if $(PYTHON) scripts/power_sources.py --def $(BUILD)/final.def $$options \
+	        --out $(ECO_BUILD)/faults/power_sources_$$name.toml > $$log 2>&1; then \
+	     echo "FAULT MISSED: $$name" >&2; exit 1; fi; \
+	   if ! grep -qF "$$expected" $$log; then echo "FAULT MISREPORTED: $$name (wanted: $$expected)" >&2; exit 1; fi; \
+	   echo "fault caught: $$name"; \
+	 done

@@ -3,7 +3,7 @@
 # Sign-off configuration of the release 1.1 ECO
 # -----------------------------------------------------------------------------
 
-include = "signoff/cloncurry_sova.limits.toml"
+include = ["signoff/cloncurry_sova.limits.toml", "signoff/cloncurry_sova_erasure_power.toml"]
 design  = "build/eco/src/design.json"
 
 [files]
@@ -17,6 +17,34 @@ start  = "build/flow/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = []
 reason = "release 1.1 adds the ERASE_FAILED flops and their logic to release 1.0's routed database"
+
+# ---------------------------------------------------------------- Goals -------
+# Bounds on the change, set from the ECO plan before its first run
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 100
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 300
+
+# The new flip-flops join existing leaves: the tree keeps release 1.0's
+# balance (0.273 ns of skew and 1.965 ns of insertion at slow)
+[[goal]]
+figure = "clock_skew_ns"
+max    = 0.30
+
+[[goal]]
+figure = "clock_latency_ns"
+max    = 2.0
 
 # ---------------------------------------------------------------- Modes -------
 [[mode]]
