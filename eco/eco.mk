@@ -9,7 +9,7 @@ ECO_PATCH   := eco/erasure.patch
 ECO_SIGNOFF := signoff/cloncurry_sova_erasure.toml
 ECO_FILES    = $(shell find rtl tb model tests scripts -type f -not -path '*/__pycache__/*' | sort) design.json
 
-.PHONY: eco-source eco-synth eco-layout eco-gds eco-views eco-signoff test-eco eco-scan-sim eco-four-state \
+.PHONY: eco-test-units eco-source eco-synth eco-layout eco-gds eco-views eco-signoff test-eco eco-scan-sim eco-four-state \
         eco-check-targets eco-power-sources test-power-sources
 
 # ---------------------------------------------------------------- Sources -----
@@ -28,6 +28,16 @@ eco-synth: eco-source
 	@cat $(ECO_BUILD)/cell_count.txt
 
 # ---------------------------------------------------------------- Tests -------
+# Unit benches of the two changed units, in the patched copy
+eco-test-units: eco-source
+	$(MAKE) -C $(ECO_SOURCE)/tests/unit/postprocessor test
+	$(MAKE) -C $(ECO_SOURCE)/tests/unit/register_ring test
+
+# Four-state simulation of the patched RTL, and its planted faults
+eco-four-state: eco-source
+	$(PYTHON) $(ECO_SOURCE)/scripts/four_state_sim.py --root . --build $(ECO_BUILD)/four_state
+	$(PYTHON) $(ECO_SOURCE)/scripts/four_state_sim.py --root . --build $(ECO_BUILD)/four_state --check-faults
+
 # The patched model's self-test, and through sign-off the design check and the
 # testbench runs of the ECO's configuration
 test-eco: eco-source

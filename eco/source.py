@@ -41,6 +41,15 @@ def main():
     if "offset" in result.stdout or "fuzz" in result.stdout:
         sys.exit(f"source: {arguments.patch} applies only with offsets; regenerate it")
 
+    # Cases of the new runs, from the patched model
+    generated = ["erase_failed", "erase_resets"]
+    result = subprocess.run([sys.executable, os.path.join(arguments.out, "model", "generate_cases.py"),
+                             "--output", os.path.join(arguments.out, "tests", "cases")] + generated,
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.stderr.write(result.stdout + result.stderr)
+        sys.exit("source: the patched generator failed")
+
     # Paths in design.json count from the project's root
     path = os.path.join(arguments.out, "design.json")
     with open(path) as handle:
