@@ -164,3 +164,138 @@ The findings and their present state are listed in the following table.
      - Postprocessor unit bench (changing largest flip set); testbench run
        ``ring_counters`` (CONTROL changed in mid-stream, one switch at a
        block boundary).
+
+3 Release 1.1 and the core clock distribution
+=============================================
+
+The release 1.1 specification and ECO plan (specification, section 14, and
+interface document, section 10) were reviewed by a reviewer with no part in
+them, from the requirements, the specification and the plan, without the
+RTL or the testbench. The same reviewer read the ``core_clk`` distribution
+that replaced the plan's clock tree during closure (specification, section
+12.5, the routed clock picture of run 17 and its figures) against the
+requirements' clock and risk statements. The findings are listed in the
+following table. E1 to E8 concern release 1.1, and C1 to C3 the clock
+distribution.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - medium
+     - A ring reset that meets a word waiting for A + 105 had two readings.
+       The interface's release 1.0 rule (a word captured at K is applied at
+       K + 4 unless the reset asserts before K + 2) and its new row
+       (discarded) give different values for blocks analysed between
+       A + 105 and A + 210.
+     - The core discards a waiting word when it sees the ring reset, as
+       release 1.0 does before K + 4. The documents now say that a reset
+       that asserts before edge max(K + 2, A + 103) discards the word, and
+       that the word sent after the ring reset follows the same rule
+       (interface, sections 10.3 and 10.5).
+     - Register-ring unit bench, directed ring resets against a waiting
+       word.
+   * - E2
+     - medium
+     - The bounds from a write or from the end of a ring reset to the
+       applied configuration (interface, sections 3, 6.5 and 8.1) were not
+       amended for the wait. A ring reset about 100 ns after a change has
+       its resent word applied about 700 ns after the reset ends.
+     - Interface, section 10.3: the bounds hold unless a change was applied
+       less than 105 core periods earlier; a core reset clears a change on
+       its way, so the bound after a core reset is release 1.0's.
+     - Testbench run ``erase_resets``; register-ring unit bench.
+   * - E3
+     - medium
+     - The 102-cycle lag was cited to a section that did not derive it, and
+       the block boundary of a change was not stated against a port edge,
+       so an off-by-one in the copy's delay would have had no defined
+       failing case.
+     - Specification, section 11.3 derives the lag, and section 14.2 and
+       the interface, section 10.4 give the boundary: a block whose first
+       step is on the decoded port from edge A + 104 on uses the new
+       values of both fields.
+     - Testbench run ``erase_failed`` (20 writes timed on a block's
+       analysis start, which fail on any one-bit error in the copy's
+       delay); postprocessor unit bench.
+   * - E4
+     - medium
+     - Joining the new core flip-flops to their nearest leaf could give a
+       leaf 16 sinks against the kit's fanout limit of 8 and delay that
+       leaf's registers by 13 to 53 ps, against 0.107 ns of setup slack.
+     - Specification, section 14.3: a new flip-flop takes the nearest leaf
+       with room under 8, or a new leaf buffer on the same branch. The
+       ECO's goals bound the register skew and the mean insertion.
+     - The ECO's sign-off run (electrical, clocks, goals) and its run
+       record.
+   * - E5
+     - medium
+     - Neither document named the tests of the change, although the
+       requirements ask for each reset alone in mid-traffic and an access
+       in the first cycle after each reset ends.
+     - Specification, section 14.4.
+     - The runs and benches listed there.
+   * - E6
+     - low
+     - Two rules could be read for a word that follows a change and keeps
+       ERASE_FAILED.
+     - Interface, section 10.3: every word captured after A is applied at
+       max(K + 4, A + 105), whatever it carries.
+     - Testbench run ``erase_failed`` (a quick pair of writes).
+   * - E7
+     - low
+     - "Release 1.0's behaviour at every port" does not hold in shift mode,
+       where the chains gain the new flip-flops.
+     - Interface, section 10: the sentence is limited to function mode, and
+       the ECO's chain lengths are given in the integration notes.
+     - Scan shift simulation through every chain of the ECO's netlist.
+   * - E8
+     - low
+     - Register names carry the mapped cell's suffix, so the reference
+       synthesis could name a changed register differently from the ECO.
+     - The ECO gives its new flip-flops the names that synthesis of the
+       patched RTL gives them. The 13 changed registers have the same
+       names in both netlists. A check of sign-off's equivalence on a
+       deliberately wrong ECO was not run, because the project does not
+       test sign-off's checks.
+     - Sign-off's equiv check on the ECO's netlist.
+   * - C1
+     - low
+     - The SRAM lead is measured against the mean of every register, not
+       of the SRAM's own channel, and the ECO's band (0.35 to 0.65 ns)
+       differs from the check's target (0.3 to 0.8 ns).
+     - Specification, section 12.5 now states both, and how far a
+       channel's earliest register can sit from the overall mean. Per
+       channel leads are not measured.
+     - Sign-off's hold and setup on the SRAM pins in every routed run.
+   * - C2
+     - low
+     - The channels are 784 um long and trunk repeaters stand at most
+       600 um apart, so repeaters must stand inside the channel fences,
+       which the plan did not admit.
+     - Specification, section 12.5: a clock cell placed in a fence joins
+       its group.
+     - Run 17 (legal placement, sign-off placement check).
+   * - C3
+     - low
+     - Run 17 gives two worst ``acs_loop`` slacks at slow, 0.271 ns from the
+       flow's extraction and 0.500 ns from sign-off, without saying why.
+     - The README names the source of each. The difference was not
+       investigated.
+     - None.
+
+The reviewer found no failing case in the clock distribution itself. The
+cases worked and found sound were the region counts (3,448 registers), the
+skew and insertion against their targets, every region's mean within the
+trunks' 0.08 ns band, the SRAM leads inside both windows with over 4 ns of
+setup left at an SRAM input, the port skew, shift mode and the separate
+``ring_clk`` tree. For release 1.1 they were a write during a block's
+analysis, cut blocks down to one step, two and three writes in quick
+succession, a core reset with an access at R5, the new crossing, the
+four-state start and the counts of new and changed registers.

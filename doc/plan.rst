@@ -766,3 +766,35 @@ Figure                Bound    Basis
                                on a leaf after the new flip-flops join
 ``clock_latency_ns``  2.0      release 1.0's 1.965 ns at slow
 ====================  =======  ====================================================
+
+14.4 Tests
+----------
+
+The patched testbench keeps release 1.0's ten runs, with ERASE_FAILED at 0
+throughout, and adds the two runs in the following table. Both compare
+every output step with the patched reference model.
+
+=================  ===========================================================
+Run                Contents
+=================  ===========================================================
+``erase_failed``   CONTROL read-back of bit 2 and of bits 7:3; the setting off
+                   and on with failed blocks at *F* = 0 and *F* = 3; 27
+                   writes among the values 0, 3, 4 and 7, 20 of them timed on
+                   a block's analysis start, so that the block boundary of
+                   each change is checked to the edge; two quick writes whose
+                   second word waits, with STATUS read while it waits;
+                   blocks cut by restarts under the setting
+``erase_resets``   ring reset alone and core reset alone in mid-traffic with
+                   the setting at 1, each followed by an access in the first
+                   cycle after it ends; a cut block at the start of the
+                   second stream
+=================  ===========================================================
+
+The register-ring unit bench checks that the output copy trails the
+applied bit by exactly 103 edges and that two changes are applied at least
+105 edges apart, under four pairs of clock periods. The postprocessor unit
+bench toggles the copy at every cycle to fix the cycle at which a block
+takes it. Coverage and mutants run on the patched RTL at the bars of
+release 1.0, gatesim on the ECO's netlist, the scan shift simulation
+through every chain of the ECO's netlist and the four-state simulation on
+the patched RTL.
