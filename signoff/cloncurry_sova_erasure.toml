@@ -15,8 +15,29 @@ gds   = "build/eco/final.gds"
 [frozen]
 start  = "build/flow/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "release 1.1 adds the ERASE_FAILED flops and their logic to release 1.0's routed database"
+# The new flops are sinks that the clock tree of release 1.0 did not have.
+# Ring clock: the third write data bit, CONTROL[2] and its transfer word, on
+# the leaves of their own clock gates.
+# Core clock: the shadow and applied setting on the shadow and configuration
+# gates, the output copy with its count and the block's setting in the
+# postprocessor on the nearest ungated leaves with a free load.
+except = [
+  "u_register_ring.frame_write_data[2]$_DFF_PN0_",
+  "u_register_ring.control_erase_failed$_DFF_PN0_",
+  "u_register_ring.transfer_erase_failed$_DFF_PN0_",
+  "u_register_ring.shadow_erase_failed$_DFF_P_",
+  "u_register_ring.applied_erase_failed$_DFF_PN0_",
+  "u_register_ring.erase_delay[0]$_DFFE_PN0P_",
+  "u_register_ring.erase_delay[1]$_DFFE_PN0P_",
+  "u_register_ring.erase_delay[2]$_DFFE_PN0P_",
+  "u_register_ring.erase_delay[3]$_DFFE_PN0P_",
+  "u_register_ring.erase_delay[4]$_DFFE_PN0P_",
+  "u_register_ring.erase_delay[5]$_DFFE_PN0P_",
+  "u_register_ring.erase_delay[6]$_DFFE_PN0P_",
+  "u_register_ring.erase_failed$_DFFE_PN0P_",
+  "u_parity_postprocessor.block_erase$_DFF_PN0_",
+]
+reason = "release 1.1 adds the ERASE_FAILED flops and their logic to release 1.0's routed database; the 14 flops are new clock sinks"
 
 # ---------------------------------------------------------------- Goals -------
 # Bounds on the change, set from the ECO plan before its first run
