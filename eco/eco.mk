@@ -10,7 +10,7 @@ ECO_SIGNOFF := signoff/cloncurry_sova_erasure.toml
 ECO_FILES    = $(shell find rtl tb model tests scripts -type f -not -path '*/__pycache__/*' | sort) design.json
 
 .PHONY: eco-test-units eco-source eco-synth eco-layout eco-gds eco-views eco-signoff test-eco eco-scan-sim eco-four-state \
-        eco-check-targets eco-power-sources test-power-sources
+        eco-check-targets eco-power-sources test-power-sources eco-image
 
 # ---------------------------------------------------------------- Sources -----
 eco-source:
@@ -139,3 +139,10 @@ test-power-sources:
 	   if ! grep -qF "$$expected" $$log; then echo "FAULT MISREPORTED: $$name (wanted: $$expected)" >&2; exit 1; fi; \
 	   echo "fault caught: $$name"; \
 	 done
+
+# ---------------------------------------------------------------- Picture -----
+eco-image: eco-layout
+	$(STAGE) eco-image --build $(ECO_BUILD) \
+	  --inputs $(ECO_BUILD)/final.def $(ECO_BUILD)/erasure_changes.rpt eco/eco_image.py \
+	  --outputs $(ECO_BUILD)/eco_cells.png \
+	  -- $(PYTHON_EXE) eco/eco_image.py $(ECO_BUILD)/final.def $(ECO_BUILD)/erasure_changes.rpt $(ECO_BUILD)/eco_cells.png

@@ -15,3 +15,19 @@ cloncurry_sova,setup_slack_ns,0.107458
 cloncurry_sova,synth_cells,21329
 cloncurry_sova,timed_endpoints,16694
 cloncurry_sova,wire_length_um,1.79113e+06
+cloncurry_sova_erasure,bench_cycles,13229
+cloncurry_sova_erasure,bench_early_latency_cycles,10
+cloncurry_sova_erasure,bench_throughput_mbps,280.1
+cloncurry_sova_erasure,cell_area_um2,446455
+cloncurry_sova_erasure,core_area_um2,2.11396e+06
+cloncurry_sova_erasure,die_area_um2,2.17826e+06
+cloncurry_sova_erasure,excepted_endpoints,1966
+cloncurry_sova_erasure,exceptions,16
+cloncurry_sova_erasure,hold_slack_ns,0.057948
+cloncurry_sova_erasure,max_delays_ns,37.14
+cloncurry_sova_erasure,period_ns,7.14
+cloncurry_sova_erasure,power_mw,70.7854
+cloncurry_sova_erasure,setup_slack_ns,0.123205
+cloncurry_sova_erasure,synth_cells,21478
+cloncurry_sova_erasure,timed_endpoints,16776
+cloncurry_sova_erasure,wire_length_um,1.79812e+06
