@@ -25,6 +25,10 @@ views are those of run 17, the release run, which built the block with
 ``make signoff`` at commit fd30d38 (section 2.6). The block is signed off
 by run 17, whose sign-off ended SIGNOFF PASS (section 9).
 
+Release 1.1 adds the erasure of failed blocks as an ECO on release 1.0's
+layout. Sections 1 to 9 describe release 1.0, and section 10 gives what
+release 1.1 changes for the chip.
+
 2 Hand-off views
 ================
 
@@ -694,3 +698,118 @@ The views have the limits listed in the following table.
    * - Parasitics
      - the SPEF was not compared with sign-off's own extraction
      - section 2.3
+
+10 Release 1.1
+==============
+
+10.1 Change
+-----------
+
+Release 1.1 adds ERASE_FAILED, CONTROL[2], which is 0 after a ring reset.
+Set to 1, it makes every step of a block that leaves with
+``decoded_block_failed`` high carry reliability 0 on both
+``decoded_reliability_0`` and ``decoded_reliability_1``, so that the outer
+decoder treats those bits as erasures. The register map, the configuration
+transfer, the block rule and the new rows of the requests-that-meet table
+are given in the interface datasheet, section 10. A drive controller that
+never sets the bit sees release 1.0 in function mode. The one new timing
+to know is that a configuration word which follows a change of
+ERASE_FAILED within 105 ``core_clk`` periods waits until then, so
+CONFIG_APPLIED can read 0 for up to 750 ns after such a pair of writes.
+
+The change is an ECO on release 1.0's final database. Outline, pins,
+supply straps, placement of every existing cell and the clock tree are
+release 1.0's. The ECO adds 14 flip-flops and 51 gates, with 3 hold
+buffers and 3 antenna diodes, in free sites (runs 19 and 20).
+
+10.2 Views
+----------
+
+``make eco-views`` writes release 1.1's views to ``build/eco/views/``, with
+the same files and generators as section 2.1. The abstract and the slow
+and fast timing models are committed in ``views/1.1/``, apart from release
+1.0's in ``views/``, and the ECO's sign-off configuration compares them
+with the rebuilt ones. The abstract is the same as release 1.0's. The
+views' check (``scripts/check_views.py``) passed on them in run 20, and the
+release check of release 1.1 (run 21, ``signoff run --release`` at commit
+009eaaa, SIGNOFF PASS with 32 checks) found the committed views equal to
+the rebuilt ones.
+
+10.3 Scan
+---------
+
+The new flip-flops join the chains of their clock, and the chain lengths
+of release 1.1 are listed in the following table. Run 20's scan shift
+simulation flushed each chain.
+
+=========  ============  ============
+Chains     Clock         Flip-flops
+=========  ============  ============
+0 to 5     ``core_clk``  494 each
+6          ``core_clk``  490
+7          ``ring_clk``  41
+=========  ============  ============
+
+10.4 Supply feed
+----------------
+
+Release 1.0's drop was computed with every TopMetal1 strap held at the
+supply along its whole length. Release 1.1's sign-off feeds the straps
+only where the chip's TopMetal2 straps cross them, which is the chip's
+obligation, stated in the following table.
+
+======================  =====================================================
+Item                    Obligation
+======================  =====================================================
+TopMetal2 straps        east to west over the whole block, 12 um wide
+Order and pitch         ``VSS`` and ``VDD`` alternating every 37.8 um, 75.6 um
+                        between straps of one net
+Offset                  ``VSS`` centred at 18.9 um + 75.6 *k* um and ``VDD``
+                        at 56.7 um + 75.6 *k* um from the block's lower edge
+                        (17 ``VSS`` and 16 ``VDD`` straps), within 1.7 um
+TopVia2                 an array of 1 x 6 cuts at every crossing of a strap of
+                        the same net
+======================  =====================================================
+
+The die is 33 x 37.8 um high and the plan is symmetric about its middle,
+so it holds unchanged when the chip mirrors the block about the horizontal
+axis. Every TopMetal1 strap, the two short ``VSS`` straps included, gets at
+least two crossings. The feed points, 368 on ``VDD`` and 395 on ``VSS``, are
+written by ``scripts/power_sources.py`` from the routed DEF into
+``signoff/cloncurry_sova_erasure_power.toml``, which the ECO's
+configuration includes. The generator refuses a plan that leaves a strap
+without a crossing, crosses a strap only in part, or breaks the width or
+spacing rules, also mirrored.
+
+10.5 Current and drop
+---------------------
+
+Sign-off's power and drop figures of run 20 for release 1.1 are given in
+the following table, on the same workload and corner as section 4.2.
+
+==================================  ==============  ===============================
+Figure                              Run 20          Worst cell
+==================================  ==============  ===============================
+Total power                         70.79 mW
+Static drop on ``VDD``              0.122%, 1.47 mV ``hold2437`` at 15.3, 620.1
+Static drop on ``VSS``              0.158%, 1.90 mV ``fanout1354`` at 418.5, 321.1
+==================================  ==============  ===============================
+
+The drop lies almost all in the Metal1 rails and their via stacks, so
+feeding the straps only at the crossings adds 0.03 mV on ``VDD``. Sign-off
+holds each feed point ideal. The resistance of a TopVia2 array, about
+0.37 ohm, adds about 0.2 mV at the busiest crossing (0.55 mA), estimated
+from sign-off's current files. The chip's own drop up to the crossings
+comes on top, within its share of the budget (section 4.2).
+
+10.6 Timing
+-----------
+
+Release 1.1's sign-off (run 20) met setup with +0.123 ns at slow and hold
+with +0.058 ns at fast, in function mode, and +4.654 ns of setup in shift
+mode. Register skew is 0.256 ns and the mean insertion 1.969 ns at slow,
+and the port registers lie within 0.079 ns of the mean arrival. The port
+budgets are release 1.0's. The models of ``views/1.1/`` are written from
+release 1.1's own database and parasitics, and their values differ from
+release 1.0's in many arcs by small amounts, so the chip must take the
+models of the release whose GDS it places.

@@ -649,6 +649,10 @@ Release 1.0 is commit e0badfd (tag ``v1.0``). Its layout is the one that
 commit fd30d38 builds, signed off by run 17, and it adds the committed
 views and their comparison with the rebuilt ones.
 
+Release 1.1 is commit 009eaaa (tag ``v1.1``): release 1.0 with the ECO of
+section 14, signed off by run 20 and checked for release by run 21. Its
+RTL is release 1.0's with the patch in ``eco/``.
+
 14 Release 1.1: erasure of failed blocks
 ========================================
 

@@ -66,6 +66,10 @@ Run   Stage and change             Parasitics     WNS ns    TNS ns    Hold ns   
 17    ECO round 1                  extracted      0.018     0.00      0.051     0         0      n/a        17
 17    sign-off, SIGNOFF PASS       sign-off       0.107     0.00      0.058     0         0      444,974    17
 18    release check on run 17      sign-off       0.107     0.00      0.058     0         0      444,974    18
+19    ECO 1.1 on run 17's layout   extracted      0.033     0.00      0.052     n/a       0      n/a        19
+20    clean 1.0 rebuild, sign-off  sign-off       0.107     0.00      0.058     0         0      444,974    19
+20    ECO 1.1, SIGNOFF PASS        sign-off       0.123     0.00      0.058     n/a       0      446,455    19
+21    release check on run 20      sign-off       0.123     0.00      0.058     n/a       0      446,455    21
 ====  ===========================  =============  ========  ========  ========  ========  =====  =========  ==========
 
 Records:
@@ -90,6 +94,12 @@ Records:
   fd30d38, SIGNOFF PASS, with its paths, clock arrivals and picture.
 * ``18_release_check.rst``: ``signoff run --release`` on run 17's build at
   the release commit e0badfd, SIGNOFF PASS.
+* ``19_release_1_1.rst``: runs 19 and 20, the release 1.1 ECO on release
+  1.0's final database and the sign-off of both releases from one clean
+  checkout, with the change list and the picture of the ECO's cells
+  (``eco_cells.png``).
+* ``21_release_1_1_check.rst``: ``signoff run --release`` of the ECO's
+  configuration on run 20's build at commit 009eaaa, SIGNOFF PASS.
 * ``11_clean_signoff.rst``: ``make signoff`` from a clean checkout with the
   fitted parasitics; setup, hold and clock-pin slew met.
 
