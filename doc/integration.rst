@@ -712,7 +712,9 @@ Set to 1, it makes every step of a block that leaves with
 decoder treats those bits as erasures. The register map, the configuration
 transfer, the block rule and the new rows of the requests-that-meet table
 are given in the interface datasheet, section 10. A drive controller that
-never sets the bit sees release 1.0 in function mode. The one new timing
+never sets the bit sees release 1.0 in function mode. Note that release
+1.0 ignored CONTROL[7:2] on write, so software that writes ones into the
+unused bits must clear bit 2 for release 1.1. The one new timing
 to know is that a configuration word which follows a change of
 ERASE_FAILED within 105 ``core_clk`` periods waits until then, so
 CONFIG_APPLIED can read 0 for up to 750 ns after such a pair of writes.

@@ -83,6 +83,11 @@ Known weaknesses, none of them a sign-off miss:
 - Release 1.0's register-ring unit bench does not fail when the discard of
   a configuration word on a ring reset is disabled; release 1.1's bench
   decides the outcome from a trace of each word and does.
+- Release 1.0's testbench runs `ring_reset` and `ring_counters` write ones
+  into the CONTROL bits that release 1.0 ignores, bit 2 among them, so on
+  release 1.1 they would set ERASE_FAILED and fail. The patched bench
+  clears bit 2 in those writes and keeps bits 7:3 set; unchanged, the two
+  runs pass on release 1.0 only.
 - The ECO moved every boundary between the seven core scan chains by one or
   two flip-flops, because the scan shift simulation plans equal chains.
 - DRC covers the kit's main rules, not density. The views' SPEF comes from
