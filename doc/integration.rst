@@ -709,9 +709,20 @@ Release 1.1 adds ERASE_FAILED, CONTROL[2], which is 0 after a ring reset.
 Set to 1, it makes every step of a block that leaves with
 ``decoded_block_failed`` high carry reliability 0 on both
 ``decoded_reliability_0`` and ``decoded_reliability_1``, so that the outer
-decoder treats those bits as erasures. The register map, the configuration
-transfer, the block rule and the new rows of the requests-that-meet table
-are given in the interface datasheet, section 10. A drive controller that
+decoder treats those bits as erasures. Only CONTROL changes in the register
+map, as the following table shows.
+
+=========  ===========  ======  =============================================
+Address    Register     Access  Content in release 1.1
+=========  ===========  ======  =============================================
+0x01       CONTROL      R/W     [1:0] largest flip set, 3 after reset;
+                                [2] ERASE_FAILED, 0 after reset;
+                                [7:3] read 0, ignored on write
+=========  ===========  ======  =============================================
+
+The configuration transfer, the block rule and the new rows of the
+requests-that-meet table are given in the interface datasheet, section
+10. A drive controller that
 never sets the bit sees release 1.0 in function mode. Note that release
 1.0 ignored CONTROL[7:2] on write, so software that writes ones into the
 unused bits must clear bit 2 for release 1.1. The one new timing
