@@ -800,13 +800,13 @@ spacing rules, also mirrored.
 Sign-off's power and drop figures of run 20 for release 1.1 are given in
 the following table, on the same workload and corner as section 4.2.
 
-==================================  ==============  ===============================
-Figure                              Run 20          Worst cell
-==================================  ==============  ===============================
+==================================  ================  ===============================
+Figure                              Run 20            Worst cell
+==================================  ================  ===============================
 Total power                         70.79 mW
-Static drop on ``VDD``              0.122%, 1.47 mV ``hold2437`` at 15.3, 620.1
-Static drop on ``VSS``              0.158%, 1.90 mV ``fanout1354`` at 418.5, 321.1
-==================================  ==============  ===============================
+Static drop on ``VDD``              0.122%, 1.47 mV   ``hold2437`` at 15.3, 620.1
+Static drop on ``VSS``              0.158%, 1.90 mV   ``fanout1354`` at 418.5, 321.1
+==================================  ================  ===============================
 
 The drop lies almost all in the Metal1 rails and their via stacks, so
 feeding the straps only at the crossings adds 0.03 mV on ``VDD``. Sign-off
