@@ -7,13 +7,16 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 
 BUILD       ?= build/flow
+DFT_BUILD   ?= build/dft
 DESIGN_JSON ?= design.json
 PYTHON      ?= python3
 STAGE       := $(PYTHON) flow/stage.py
-SIGNOFF     := signoff/cloncurry_sova.toml
-export DESIGN_JSON
+SIGNOFF     ?= signoff/cloncurry_sova.toml
+# A speed grade names its own settings file, which reads flow/settings.tcl
+FLOW_SETTINGS ?= flow/settings.tcl
+export DESIGN_JSON FLOW_SETTINGS
 
-FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/rc.tcl
+FLOW_COMMON := $(sort $(FLOW_SETTINGS) flow/settings.tcl) flow/common.tcl flow/rc.tcl
 SDC         := constraints/cloncurry_sova_func.sdc constraints/cloncurry_sova_shift.sdc
 OPENROAD    := openroad -exit -no_init -threads 8
 
@@ -26,7 +29,7 @@ all: place image
 # ---------------------------------------------------------------- Stages ------
 synth:
 	$(STAGE) synth --build $(BUILD) --design $(DESIGN_JSON) \
-	  --inputs flow/synth.tcl flow/settings.tcl \
+	  --inputs flow/synth.tcl $(sort $(FLOW_SETTINGS) flow/settings.tcl) \
 	  --outputs $(BUILD)/synth.v $(BUILD)/cell_count.txt \
 	  -- yosys -c flow/synth.tcl
 	@cat $(BUILD)/cell_count.txt
@@ -166,20 +169,21 @@ signoff: gds views
 
 scan-sim: eco
 	@test -f scripts/scan_shift_sim.py || { echo "scan-sim: scripts/scan_shift_sim.py is missing" >&2; exit 1; }
-	$(PYTHON) scripts/scan_shift_sim.py --netlist $(BUILD)/final.v --odb $(BUILD)/final.odb
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(BUILD)/final.v --odb $(BUILD)/final.odb \
+	  --settings $(FLOW_SETTINGS) --build $(DFT_BUILD)/scan
 
 four-state:
 	@test -f scripts/four_state_sim.py || { echo "four-state: scripts/four_state_sim.py is missing" >&2; exit 1; }
 	$(PYTHON) scripts/four_state_sim.py
 
 check-targets: eco
-	$(PYTHON) scripts/check_targets.py --build $(BUILD) --settings flow/settings.tcl
+	$(PYTHON) scripts/check_targets.py --build $(BUILD) --settings $(FLOW_SETTINGS)
 
 # Each planted fault must make its own target fail.
 test-targets-check: eco
 	@mkdir -p $(BUILD)/faults
 	@for check in aspect utilization pins layers skew insertion sram_lead acs_slow acs_fast; do \
-	   if $(PYTHON) scripts/check_targets.py --build $(BUILD) --settings flow/settings.tcl \
+	   if $(PYTHON) scripts/check_targets.py --build $(BUILD) --settings $(FLOW_SETTINGS) \
 	        --inject $$check > $(BUILD)/faults/targets_$$check.log 2>&1; then \
 	     echo "FAULT MISSED: $$check" >&2; exit 1; fi; \
 	   if ! grep -q "^FAIL $$check " $(BUILD)/faults/targets_$$check.log; then \
@@ -207,7 +211,7 @@ early: place
 
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.def \
-	  --placed $(BUILD)/place.def --settings flow/settings.tcl
+	  --placed $(BUILD)/place.def --settings $(FLOW_SETTINGS)
 
 # Each fault must make the floorplan check fail with its expected message.
 test-floorplan-check: place
@@ -257,9 +261,11 @@ test-four-state:
 
 # Scan chains of the placed netlist, flushed in shift mode
 scan-sim-placed: place
-	$(PYTHON) scripts/scan_shift_sim.py --odb $(BUILD)/place.odb --from-odb --build build/dft/scan_placed
+	$(PYTHON) scripts/scan_shift_sim.py --odb $(BUILD)/place.odb --from-odb --build $(DFT_BUILD)/scan_placed \
+	  --settings $(FLOW_SETTINGS)
 
 # ---------------------------------------------------------------- CI ----------
 ci-flow: check-place early check-floorplan test-floorplan-check scan-sim-placed
 
 include eco/eco.mk
+include grade/grade.mk

@@ -3,6 +3,12 @@
 # Scan shift mode constraints
 # -----------------------------------------------------------------------------
 
+# ---------------------------------------------------------------- Grade -------
+# A speed grade gives its own core period and sample and early-decision
+# budgets (65% of the period); without one the 140 MHz figures apply.
+if {![info exists ::core_period_ns]} { set ::core_period_ns 7.14 }
+if {![info exists ::port_budget_ns]} { set ::port_budget_ns 4.64 }
+
 # ---------------------------------------------------------------- Clocks ------
 # Both clocks come from their pins at the tester's 25 MHz.
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
@@ -54,11 +60,11 @@ set_output_delay {*}$ring_reference -min 0.0  [get_ports {scan_out[7]}]
 # Functional ports keep their function-mode budgets so that every path into
 # and out of the block stays timed while shifting.
 set sample_ports [get_ports {sample_0[*] sample_1[*] sample_sync}]
-set_input_delay {*}$core_reference -max 4.64 $sample_ports
+set_input_delay {*}$core_reference -max $::port_budget_ns $sample_ports
 set_input_delay {*}$core_reference -min 0.0  $sample_ports
 
 set early_ports [get_ports {early_bits[*] early_valid}]
-set_output_delay {*}$core_reference -max 4.64 $early_ports
+set_output_delay {*}$core_reference -max $::port_budget_ns $early_ports
 set_output_delay {*}$core_reference -min 0.0  $early_ports
 
 set decoded_ports [get_ports {decoded_*}]
@@ -77,11 +83,11 @@ set_output_delay {*}$ring_reference -min 0.0  $ring_outputs
 # ---------------------------------------------------------------- Crossings ---
 # The clocks stay asynchronous while shifting: no chain crosses between them,
 # and the functional crossings keep their one-core-period bound.
-set_max_delay 7.14 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $::core_period_ns -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Hold has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Core to ring transfers are bounded the same way.
-set_max_delay 7.14 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $::core_period_ns -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Hold has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 

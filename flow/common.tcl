@@ -3,7 +3,8 @@
 # Shared setup for the OpenROAD stages
 # -----------------------------------------------------------------------------
 
-source flow/settings.tcl
+# A speed grade names its own settings file, which reads these first.
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "flow/settings.tcl"}]
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set mode  [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
 set_thread_count $threads

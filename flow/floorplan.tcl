@@ -48,6 +48,18 @@ set die_height  [expr {$core_height + 2.0 * $die_margin_y}]
 set core_width  [expr {round(($aspect_ratio * $die_height - 2.0 * $die_margin_x) / $site_width) * $site_width}]
 set die_width   [expr {$core_width + 2.0 * $die_margin_x}]
 
+# A given die keeps its outline whatever the cell area; the floorplan check
+# then holds the cell area to the target utilization.
+if {[llength $fixed_die] == 2} {
+  lassign $fixed_die die_width die_height
+  set core_width  [expr {$die_width - 2.0 * $die_margin_x}]
+  set core_height [expr {$die_height - 2.0 * $die_margin_y}]
+  if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6 ||
+      abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+    error "die $die_width x $die_height um leaves a core off the row and site grid"
+  }
+}
+
 initialize_floorplan -site $site \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $die_margin_x $die_margin_y [expr {$die_margin_x + $core_width}] [expr {$die_margin_y + $core_height}]]

@@ -44,6 +44,8 @@ set scan_chains_ring   1
 
 # ---------------------------------------------------------------- Floorplan ---
 set core_utilization   0.53
+# Die as width and height in um; empty sizes it from the cell area
+set fixed_die          {}
 set aspect_ratio       1.4
 set die_margin_x       10.08
 set die_margin_y       11.34

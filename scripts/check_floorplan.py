@@ -137,8 +137,11 @@ def box_of(component, macros):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
-def overlap(first, second):
-    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+# Boxes that only abut do not overlap; the margin absorbs the rounding of
+# DEF units to microns.
+def overlap(first, second, margin=1e-6):
+    return (first[0] < second[2] - margin and second[0] < first[2] - margin and
+            first[1] < second[3] - margin and second[1] < first[3] - margin)
 
 
 def near(value, target, tolerance):
