@@ -802,3 +802,267 @@ takes it. Coverage and mutants run on the patched RTL at the bars of
 release 1.0, gatesim on the ECO's netlist, the scan shift simulation
 through every chain of the ECO's netlist and the four-state simulation on
 the patched RTL.
+
+15 Release 2.0: 150 MHz speed grade
+===================================
+
+15.1 Scope
+----------
+
+Release 2.0 is release 1.1's function, ERASE_FAILED included, closed at
+150 MHz (``core_clk`` 6.66 ns), which decodes 300.3 Mbit/s for the drive's
+read speed of 300 Mbit/s. It keeps release 1.0's outline and pin edges, so
+that it takes the place of the 1.x block in the chip. The grade is a new
+implementation from synthesis, not an ECO. Release 1.0's stages run again
+on the grade's sources with the grade's settings.
+
+The grade's limits differ from release 1.1's in the rows of the following
+table. Every other limit, the die-area window included, is release 1.0's.
+
+=================================  ===========  ===========
+Target                             Release 1.1  Release 2.0
+=================================  ===========  ===========
+``core_clk`` in function mode      7.14 ns      6.66 ns
+Sample and early-decision budgets  4.64 ns      4.33 ns
+Throughput                         280 Mbit/s   300 Mbit/s
+=================================  ===========  ===========
+
+The sources are built into ``build/grade/src`` from release 1.1's patched
+copy (``eco/erasure.patch``) and the grade's RTL patch, ``grade/speed.patch``,
+applied after it, with the 6.66 ns period in the copy's design description.
+The testbench, the reference model and the cases stay release 1.1's. The grade's other inputs are listed in the following table.
+
+===================================  ==============================================
+File                                 Contents
+===================================  ==============================================
+``flow/settings_150.tcl``            reads ``flow/settings.tcl`` and replaces the
+                                     period, port budgets, die and standard-cell
+                                     Liberty
+``constraints/``                     both modes' SDC, which take ``core_period_ns``
+                                     and ``port_budget_ns``
+``signoff/cloncurry_sova_150.toml``  sign-off configuration with the grade's locked
+                                     limits
+``grade/grade.mk``                   the ``grade-*`` make targets
+===================================  ==============================================
+
+15.2 Timing of the flow against sign-off
+----------------------------------------
+
+The flow times the grade with the standard-cell Liberty that sign-off
+reads, the flow platform's copy, from synthesis to the views. The kit's
+newer copy, which releases 1.0 and 1.1 keep so that their databases rebuild
+equal, gives every input pin a capacitance range instead of one value.
+Over 206 pins its upper bound lies a median 10% above the nominal value,
+and the timer takes that bound on late paths, so the cost grows with logic
+depth. On run 17's final database at 7.14 ns it added about 7 ps to
+each of the loop's 31 stages, so the flow read the ``acs_loop`` group at
++0.271 ns against sign-off's +0.500 ns, 0.23 ns apart. With the platform's
+copy the flow reads +0.500 ns as well, and its worst setup (+0.107 ns),
+hold (+0.058 ns) and fast-corner loop (+4.439 ns) equal sign-off's.
+
+Every other input of the two timers was compared on that database and
+found equal: the parasitics, the SRAM models, the derates, reconvergence
+pessimism removal, the extraction rules and the via resistances. Timing one
+corner per session changed nothing. Run 17's layout re-timed at 6.66 ns
+meets on the loop by +0.020 ns with sign-off's settings and misses by
+-0.209 ns with the kit's copy.
+
+15.3 Timing budget at 6.66 ns
+-----------------------------
+
+A path between registers has 6.66 ns less 0.2 ns of uncertainty and 5%
+derate, about 6.15 ns at the slow corner, against 6.6 ns at 140 MHz. The
+derate counts late on the data path and the launch clock and early on the
+capture clock, and reconvergence pessimism removal returns it on the part
+of the tree that both share. The add-compare-select stays one radix-4 step
+per cycle, with no pipeline stage and no timing exception in its loop.
+
+The sample and early-decision ports have 4.33 ns of input and output delay,
+65% of the period, which leaves 6.66 - 4.33 - 0.2 = 2.13 ns inside the
+block, counted from the mean clock arrival. Their port registers stay plain
+flip-flops beside the pins. The decoded output keeps 3.2 ns of output
+delay, which leaves 3.26 ns, and the ring ports keep 16 ns of their 40 ns
+period. Run 17's layout re-timed at 6.66 ns meets at the sample ports by
++1.087 ns, at the early ports by +1.380 ns and at the decoded port by
++0.909 ns.
+
+The SRAM read takes 5.22 ns (single-port) and 5.30 ns (two-port) at the
+slow corner. A two-port macro clocked with the registers leaves
+6.66 - 0.2 - 1.05 x 5.30 = 0.90 ns (single-port 0.98 ns), and after the
+setup of a scan flip-flop, about 0.4 ns, about 0.5 ns remains to the
+capture flip-flop, half of release 1.0's. The SRAM clock lead of section
+15.5 adds to it. Run 17's layout re-timed at 6.66 ns meets on the bank
+reads by +0.717 ns and on the reorder reads by +0.646 ns.
+
+Every path family that run 17's layout, re-timed at 6.66 ns with
+sign-off's settings, leaves below +0.6 ns of setup slack is listed in the
+following table with the change planned for it. The data path is counted
+from the launch clock pin, with derate. A family is wire-bound where most
+of its delay lies in small cells driving 0.4 to 2.0 mm, and logic-bound
+where it is spread over many stages with short wires. Repair is the flow's
+timing repair at 6.66 ns with the margins of section 15.4. The grade's
+first run measures every family again on its own netlist.
+
+======================================  =======  ==========  ========  =====  ==============================
+Family (start to end)                   Slack    Data        Depth     Cause  Planned change
+                                        ns       ns
+======================================  =======  ==========  ========  =====  ==============================
+``write_bank`` to decode first pipe     -0.372   6.180       9         wire   registered per-bank roles
+``issue_step`` to reorder read address  -0.257   6.215       10        wire   repair, 0.18 ns margin
+``sample_1`` to ``error_1``             -0.163   5.778       18        wire   repair
+``error_0`` to final branch difference  -0.137   5.913       10        wire   repair
+``sample_0`` to ``error_0``             -0.133   5.815       17        wire   repair
+``write_bank`` to trace-forward tags    -0.055   6.044       20        wire   registered per-bank roles
+``issue_step`` to reorder read enable   -0.031   6.006       6         wire   repair, 0.18 ns margin
+``write_bank`` to decode pipe           -0.023   5.986       9         wire   registered per-bank roles
+Block analyzer entries                  -0.021   6.03        23 to 28  logic  repair
+``acs_loop``                            +0.020   6.052       31        logic  fewer logic levels in the loop
+Path metric to metric copy              +0.021   6.052       31        logic  fewer logic levels in the loop
+Core reset recovery                     +0.083   5.92        13        wire   repair
+Later min tree                          +0.146   5.695       24        logic  repair
+Tracer path state to earlier min tree   +0.182   5.589       19        logic  repair
+``step_address`` to bank address        +0.220   5.757       11        wire   repair
+ACS decisions to exchange differences   +0.230   5.552       14        wire   repair
+``write_bank`` to its other ends        +0.247   5.1 to 5.5  7 to 18   wire   registered per-bank roles
+Earlier min tree                        +0.279   5.604       22        logic  repair
+Best-state pick                         +0.292   5.428       28        wire   repair
+Metric copy to finalists                +0.311   5.77        30        logic  none
+Path metric to final decision           +0.379   5.594       23        logic  none
+``issue_step`` to output pipe           +0.454   5.39        4         wire   repair
+Flip-set search cost                    +0.474   5.61        26        logic  none
+Tracer path state to later min tree     +0.497   5.249       21        logic  none
+``step_address`` to write gate          +0.567   4.806       9         wire   repair
+======================================  =======  ==========  ========  =====  ==============================
+
+The bank roles and step-address compares, decoded from ``write_bank`` and
+``step_address``, cross the column within one cycle on nets of 500 to
+940 um driven by cells of size 1 and 2. The grade's RTL patch registers
+them in each bank's own copy, so that no control net crosses the column
+within a cycle. The loop's worst path has 31 stages and 0.06 ns of wire.
+Repair cannot remove its levels, so the RTL patch restructures the compare
+and select inside the loop, with no pipeline stage and no exception, and
+the metric copy follows. The reorder read address and enable are driven by
+an ``xnor2_1`` on 465 um (1.83 ns) and by nets that detour four to five
+times their pin spread round the reorder pair. They are repaired, and get
+an RTL change only if the grade's first run leaves them failing. Every
+patch names the path that it fixes and keeps the output bit-exact.
+
+15.4 Global route against routed parasitics
+-------------------------------------------
+
+Repair at global route judges the layout on parasitics estimated from the
+global routes, and the routed, extracted database differs from them by
+path family. Across runs 10, 11, 13, 15 and 17 the worst slack moved by
++0.60, -0.12, +0.83, +0.05 and -0.82 ns between the two, so no single
+margin fits every path. Run 17's global-route database, estimated again
+from its saved routes with the flow's settings at 7.14 ns (-0.158 ns at
+worst, against the stage's own -0.002 ns from its routes before antenna
+repair), was compared endpoint by endpoint with its routed database. The
+following table gives routed slack less global-route slack for each family,
+at its worst routed endpoint and at its most affected one, and the margin
+that the family takes at global-route repair in the grade.
+
+================================================  ================  ==================
+Family                                            Routed less GR    Margin at repair
+================================================  ================  ==================
+``acs_loop`` (85 endpoints)                       +0.263 ns or      0
+                                                  more
+``write_bank`` to decode pipes and write gates    -0.49 to          none once the RTL
+                                                  -0.82 ns          change removes the
+                                                                    crossing nets
+``finalist_index`` to ``error_0``, ``error_1``    -0.29 ns,         0.41 ns
+                                                  -0.41 ns at most
+``issue_step`` to reorder read address, enable    -0.12 ns,         0.18 ns
+                                                  -0.18 ns at most
+Every other family                                0 or more         0
+================================================  ================  ==================
+
+The drop has two causes. The first is weak drivers on long nets. Cells of
+size 1 and 2 drive 0.5 to 0.9 mm at 100 to 230 fF, so a stage takes 0.7 to
+1.8 ns and multiplies any error in its load. The second is that the
+estimate underrates those loads. It misses detours (1.39 and 1.79 times the
+pin spread on bank-control and early-decision nets, four to five times
+round the reorder pair), and nets mostly on Metal5 extract at 0.22 to
+0.23 fF/um against the 0.188 fF/um of the flow's Metal5 fit. On short local
+nets the estimate is pessimistic instead, so the loop gained 0.26 to
+0.30 ns at every endpoint.
+
+The bank-control family's 0.82 ns is measured again on the grade's first
+run. The ECO stage repairs the remaining routed differences on extracted
+parasitics. The margins rest on run 17 alone and are measured again on
+each of the grade's routed runs, whose records in ``runs/`` give each
+family's difference.
+
+15.5 Clock and port-register targets
+-------------------------------------
+
+The clock targets of section 12.5 and the window of the port registers are
+derived again for 6.66 ns from what each protects.
+
+Register skew is taken whole from the setup budget of a path whose launch
+and capture registers lie in different regions. Release 1.0's 0.75 ns was
+11% of its 6.94 ns after uncertainty. The grade keeps that share of 6.46 ns,
+0.75 x 6.46 / 6.94 = 0.70 ns.
+
+The 5% derate acts late on the launch clock and early on the capture clock
+over the part of the two clock paths that they do not share, so a path
+loses a tenth of that part. Between regions the shared part is little more
+than the root, and the loss approaches a tenth of the insertion delay,
+0.26 ns at the 140 MHz target of 2.6 ns. Kept to the same share of the
+shorter budget, the target is 2.6 x 6.46 / 6.94 = 2.42 ns, rounded to
+2.4 ns. Inside a region most of the tree is shared. On run 17's worst loop
+path reconvergence pessimism removal returns 0.139 ns of the 0.19 ns by
+which derate separates the two clocks.
+
+The SRAM clock lead adds to the read path of section 15.3, whose 0.90 ns
+before setup at 6.66 ns is 0.48 ns shorter than at 140 MHz. It also covers
+part of the SRAM input hold of up to 1.07 ns at slow, which does not depend
+on the period. Run 17's leads of 0.407 to 0.558 ns give the reads +0.646 ns
+or more at 6.66 ns, so a lead at 0.3 ns still leaves them about +0.39 ns,
+and the lower bound stays 0.3 ns. The lead is taken from the setup of the
+SRAM inputs, which had over 4 ns left in run 17 and keep over 3.5 ns at
+6.66 ns, so the upper bound stays 0.8 ns.
+
+Sign-off's clock check holds port registers within 3% of the period of the
+mean clock arrival, or within 500 ps where the block has macros. 3% of
+6.66 ns is 0.20 ns, less than 500 ps, so the window stays 500 ps. A port
+register at its edge takes up to 0.5 ns from the 2.13 ns inside the block,
+which the sample and early ports can give (section 15.3).
+
+The grade's targets, at the slow corner on extracted parasitics, are given
+in the following table with run 17's figures.
+
+==================================  =============  =============  ==============  ============================
+Target                              140 MHz        150 MHz        Run 17          Held by
+==================================  =============  =============  ==============  ============================
+``core_clk`` register skew          0.75 ns        0.70 ns        0.272 ns        ``scripts/check_targets.py``
+``core_clk`` mean insertion delay   2.6 ns         2.4 ns         1.964 ns        ``scripts/check_targets.py``
+SRAM clock lead on register mean    0.3 to 0.8 ns  0.3 to 0.8 ns  0.407 to        ``scripts/check_targets.py``
+                                                                  0.558 ns
+Port registers from the mean        0.5 ns         0.5 ns         0.085 ns        sign-off's clock check
+==================================  =============  =============  ==============  ============================
+
+15.6 Floorplan
+--------------
+
+The grade is given release 1.0's die of 1,746.24 x 1,247.40 um as a fixed
+die (``fixed_die`` in the grade's settings), not one derived from its cell
+area. A die derived from the cell area grows in whole rows of 3.78 um, and
+one row moves it by about 13,000 um2, far past the 500 um2 window of the
+die-area goal. Release 1.0 still derives its die, so that its database
+rebuilds equal.
+
+The floorplan check holds the grade to the starting utilization of 53%,
+within one point, in that die's core of 1,726.08 x 1,224.72 um
+(2,113,965 um2). With 751,616 um2 of macros, the standard-cell area at
+floorplan must therefore lie between about 347,600 and 389,900 um2. The
+grade's first synthesis gave 370,292 um2 (53.1%).
+
+Macro and pin placement are release 1.0's (section 12) unless the grade's
+first run shows a reason to change them.
+
+15.7 Latencies
+--------------
+
+The grade's latencies are those of section 11.4 unless the RTL change adds
+a stage; the interface datasheet gives them.

@@ -64,8 +64,26 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 buffer_detours groute_design [report_limits groute_design]
 
+# A family's margin stands as setup uncertainty on its capture clock pins,
+# which replaces the clock's own, for this repair only.
+set channel [open constraints/cloncurry_sova_$mode.sdc]
+set sdc_text [read $channel]
+close $channel
+if {![regexp {set_clock_uncertainty -setup ([0-9.]+) +\[get_clocks core_clk\]} $sdc_text -> setup_uncertainty]} {
+  error "family margin: no core_clk setup uncertainty in constraints/cloncurry_sova_$mode.sdc"
+}
+set margin_pins {}
+foreach {pattern margin} $family_setup_margins {
+  set pins [get_pins -hierarchical $pattern/CLK]
+  if {[llength $pins] == 0} { error "family margin: $pattern matches no flip-flop" }
+  set_clock_uncertainty -setup [expr {$setup_uncertainty + $margin}] $pins
+  lappend margin_pins {*}$pins
+  puts [format "Groute: %d capture pins of %s take %.2f ns of setup margin" [llength $pins] $pattern $margin]
+}
+
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+if {[llength $margin_pins]} { unset_clock_uncertainty -setup $margin_pins }
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 adopt_channel_cells
 detailed_placement -max_displacement $legalize_displacement

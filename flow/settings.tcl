@@ -125,6 +125,11 @@ set macro_clock_buffer_pins {A X}
 set macro_clock_lead   0.5
 set macro_branch_delay 0.25
 set hold_margin        0.05
+# Targets of the finished tree at the slow corner, held by check_targets.py:
+# register skew, mean insertion delay and the SRAM clock lead window (ns)
+set clock_skew_max          0.75
+set clock_insertion_max     2.6
+set macro_clock_lead_window {0.3 0.8}
 
 # ---------------------------------------------------------------- Routing -----
 set min_signal_layer   Metal2
@@ -144,6 +149,10 @@ set groute_cap_margin  20
 set max_wire_length    1000
 set detour_buffer      sg13g2_buf_8
 set detour_passes      3
+# Capture flip-flops of path families whose routed wires came out slower
+# than their global routes, each with the extra setup margin it takes in the
+# repair at global route (pattern, ns)
+set family_setup_margins {}
 # Smallest slew (ns) and load (pF) limits of the standard cells at the slow
 # corner; nets on SRAM pins are checked against their own limits
 set cell_max_slew      2.5074

@@ -18,6 +18,11 @@ set port_budget_ns     4.33
 # Release 1.0's die, so that the grade takes the same place in the chip
 set fixed_die          {1746.24 1247.40}
 
+# ---------------------------------------------------------------- Clock tree --
+# Targets derived again for 6.66 ns; the SRAM lead window stays
+set clock_skew_max      0.30
+set clock_insertion_max 2.2
+
 # ---------------------------------------------------------------- Timing ------
 # The grade is timed with the standard-cell Liberty that sign-off reads, the
 # flow platform's copy. The kit's newer copy gives every input pin a
@@ -26,3 +31,12 @@ set fixed_die          {1746.24 1247.40}
 # sign-off. The SRAM models stay the kit's: sign-off reads the same bytes.
 set cell_lib_slow      $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set cell_lib_fast      $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# ---------------------------------------------------------------- Routing -----
+# Margins from the difference between global-route and routed slack of
+# each family on run 17's layout (specification, section 15.4)
+set family_setup_margins {
+  u_survivor_memory.decode_*pipe*                   0.82
+  u_branch_metric.error_*                           0.41
+  u_parity_postprocessor.u_reorder_buffer.read_*    0.18
+}

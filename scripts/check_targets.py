@@ -14,10 +14,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import PIN_GROUPS, matches, read_settings  # noqa: E402
 
 # ---------------------------------------------------------------- Targets -----
-# Clock targets at the slow corner, from the specification's section 12.5
-CORE_SKEW_MAX_NS      = 0.75
-CORE_INSERTION_MAX_NS = 2.6
-SRAM_LEAD_NS          = (0.3, 0.8)
+# Clock targets at the slow corner come from the settings of the release
+# (specification, sections 12.5 and 15.5).
 ALLOWED_LAYERS        = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 UTILIZATION_TOLERANCE = 1.0
 ASPECT_TOLERANCE      = 0.01
@@ -74,6 +72,9 @@ def main():
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
+    skew_max = float(settings["clock_skew_max"])
+    insertion_max = float(settings["clock_insertion_max"])
+    lead_low, lead_high = (float(value) for value in settings["macro_clock_lead_window"].split())
     floorplan = read_json(os.path.join(arguments.build, "floorplan.metrics.json"))
     # Clock and loop figures of the final layout, on extracted parasitics
     route = read_json(os.path.join(arguments.build, "eco.metrics.json"))
@@ -91,11 +92,11 @@ def main():
     if inject == "layers":
         layers["TopMetal2"] = 1
     if inject == "skew":
-        route["core_clk_slow_skew_ns"] = CORE_SKEW_MAX_NS + 0.1
+        route["core_clk_slow_skew_ns"] = skew_max + 0.1
     if inject == "insertion":
-        route["core_clk_slow_insertion_ns"] = CORE_INSERTION_MAX_NS + 0.1
+        route["core_clk_slow_insertion_ns"] = insertion_max + 0.1
     if inject == "sram_lead":
-        route["sram_lead_slow_min_ns"] = SRAM_LEAD_NS[0] - 0.1
+        route["sram_lead_slow_min_ns"] = lead_low - 0.1
     if inject == "acs_slow":
         route["acs_loop_slow_ns"] = -0.01
     if inject == "acs_fast":
@@ -131,13 +132,13 @@ def main():
 
     # Clocks
     skew = route["core_clk_slow_skew_ns"]
-    check("skew", skew <= CORE_SKEW_MAX_NS, f"core_clk register skew {skew:.3f} ns at slow, target {CORE_SKEW_MAX_NS}")
+    check("skew", skew <= skew_max, f"core_clk register skew {skew:.3f} ns at slow, target {skew_max}")
     insertion = route["core_clk_slow_insertion_ns"]
-    check("insertion", insertion <= CORE_INSERTION_MAX_NS,
-          f"core_clk mean insertion {insertion:.3f} ns at slow, target {CORE_INSERTION_MAX_NS}")
+    check("insertion", insertion <= insertion_max,
+          f"core_clk mean insertion {insertion:.3f} ns at slow, target {insertion_max}")
     low, high = route["sram_lead_slow_min_ns"], route["sram_lead_slow_max_ns"]
-    check("sram_lead", SRAM_LEAD_NS[0] <= low and high <= SRAM_LEAD_NS[1],
-          f"SRAM clocks {low:.3f} to {high:.3f} ns ahead of the register mean, target {SRAM_LEAD_NS[0]} to {SRAM_LEAD_NS[1]}")
+    check("sram_lead", lead_low <= low and high <= lead_high,
+          f"SRAM clocks {low:.3f} to {high:.3f} ns ahead of the register mean, target {lead_low} to {lead_high}")
 
     # ACS loop
     for corner in ("slow", "fast"):
