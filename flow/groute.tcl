@@ -66,13 +66,15 @@ buffer_detours groute_design [report_limits groute_design]
 
 # A family's margin stands as setup uncertainty on its capture clock pins,
 # which replaces the clock's own, for this repair only.
-set channel [open constraints/cloncurry_sova_$mode.sdc]
-set sdc_text [read $channel]
-close $channel
-if {![regexp {set_clock_uncertainty -setup ([0-9.]+) +\[get_clocks core_clk\]} $sdc_text -> setup_uncertainty]} {
-  error "family margin: no core_clk setup uncertainty in constraints/cloncurry_sova_$mode.sdc"
-}
 set margin_pins {}
+if {[llength $family_setup_margins]} {
+  set channel [open constraints/cloncurry_sova_$mode.sdc]
+  set sdc_text [read $channel]
+  close $channel
+  if {![regexp {set_clock_uncertainty -setup ([0-9.]+) +\[get_clocks core_clk\]} $sdc_text -> setup_uncertainty]} {
+    error "family margin: no core_clk setup uncertainty in constraints/cloncurry_sova_$mode.sdc"
+  }
+}
 foreach {pattern margin} $family_setup_margins {
   set pins [get_pins -hierarchical $pattern/CLK]
   if {[llength $pins] == 0} { error "family margin: $pattern matches no flip-flop" }

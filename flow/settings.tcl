@@ -33,6 +33,12 @@ set tie_low            {sg13g2_tielo L_LO}
 set tie_max_fanout     8
 set pass_buffer        {sg13g2_buf_1 A X}
 
+# ---------------------------------------------------------------- Constraints -
+# Read by both modes' SDC, which falls back on the same values where no
+# settings are read: the core period and the sample and early-decision budgets
+set core_period_ns     7.14
+set port_budget_ns     4.64
+
 # ---------------------------------------------------------------- Scan --------
 # Plain flop to scan flop; synchronizer first stages stay plain.
 set scan_map           {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2

@@ -9,8 +9,7 @@ source flow/settings.tcl
 set clock_period_ps    6660
 
 # ---------------------------------------------------------------- Constraints -
-# Read by both modes' SDC: the core period and the sample and early-decision
-# budgets at 65% of it
+# Sample and early-decision budgets at 65% of the period
 set core_period_ns     6.66
 set port_budget_ns     4.33
 
@@ -33,10 +32,11 @@ set cell_lib_slow      $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 set cell_lib_fast      $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 # ---------------------------------------------------------------- Routing -----
-# Margins from the difference between global-route and routed slack of
-# each family on run 17's layout (specification, section 15.4)
+# Routed less global-route slack of each family in the grade's first run
+# (run 23; specification, section 15.4), as margins at global-route repair
 set family_setup_margins {
-  u_survivor_memory.decode_*pipe*                   0.82
-  u_branch_metric.error_*                           0.41
-  u_parity_postprocessor.u_reorder_buffer.read_*    0.18
+  u_branch_metric.final_branch_difference*          0.49
+  u_branch_metric.error_*                           0.31
+  u_survivor_memory.decode_*pipe*                   0.30
+  u_parity_postprocessor.u_reorder_buffer.read_*    0.27
 }

@@ -5,7 +5,7 @@
 
 GRADE_BUILD   := build/grade
 GRADE_SOURCE  := $(GRADE_BUILD)/src
-GRADE_PATCHES := eco/erasure.patch $(wildcard grade/speed.patch)
+GRADE_PATCHES := eco/erasure.patch
 GRADE_PERIOD  := 6.66
 GRADE_SIGNOFF := signoff/cloncurry_sova_150.toml
 GRADE_VARS    := BUILD=$(GRADE_BUILD) DFT_BUILD=$(GRADE_BUILD)/dft DESIGN_JSON=$(GRADE_SOURCE)/design.json \
@@ -14,7 +14,7 @@ GRADE_VARS    := BUILD=$(GRADE_BUILD) DFT_BUILD=$(GRADE_BUILD)/dft DESIGN_JSON=$
 .PHONY: grade-source grade-test grade-test-units grade-four-state grade-signoff grade-ci grade-power-sources
 
 # ---------------------------------------------------------------- Sources -----
-# Release 1.1's patched copy with the grade's RTL changes and its period
+# Release 1.1's patched copy at the grade's period
 grade-source:
 	$(STAGE) grade-source --build $(GRADE_BUILD) \
 	  --inputs $(GRADE_PATCHES) eco/source.py $(ECO_FILES) \

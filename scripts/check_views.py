@@ -14,7 +14,7 @@ import sys
 import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import PIN_GROUPS, matches  # noqa: E402
+from check_floorplan import PIN_GROUPS, matches, read_settings  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -41,14 +41,10 @@ TIMED_GROUPS = {
     "ring scan output": (["scan_out[7]"], "ring_clk"),
 }
 
-# Port budgets of the core clock in function mode: (group, kind, delay)
-CORE_PERIOD_NS      = 7.14
+# Port budgets of the core clock in function mode: (group, kind, delay); the
+# period and the sample and early budgets come from the release's settings
 CORE_UNCERTAINTY_NS = 0.2
-BUDGETS = [
-    ("samples", "setup", 4.64),
-    ("early decisions", "clock-to-output", 4.64),
-    ("decoded output", "clock-to-output", 3.2),
-]
+DECODED_BUDGET_NS   = 3.2
 
 
 class Failure(Exception):
@@ -612,7 +608,9 @@ def check_lef(report, lef, design):
     report.check("lef-straps-open", not overlaps, f"{overlaps} {SUPPLY_LAYER} obstructions over the supply straps")
 
 
-def check_models(report, views, design, figures, tolerance):
+def check_models(report, views, design, figures, tolerance, period, budget):
+    budgets = [("samples", "setup", budget), ("early decisions", "clock-to-output", budget),
+               ("decoded output", "clock-to-output", DECODED_BUDGET_NS)]
     directions = {name: pin["direction"] for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
     for mode in MODES:
         for corner in CORNERS:
@@ -689,8 +687,8 @@ def check_models(report, views, design, figures, tolerance):
                             + ("none" if setup_slack is None else f"{period - setup_slack:.3f} ns") + ", hold "
                             + ("none" if hold_slack is None else f"{-hold_slack:.3f} ns") + " at the clock pin, flat")
             mean = session["clocks"]["core_clk"]["mean"]
-            for group, kind, delay in BUDGETS:
-                limit = CORE_PERIOD_NS - delay - CORE_UNCERTAINTY_NS
+            for group, kind, delay in budgets:
+                limit = period - delay - CORE_UNCERTAINTY_NS
                 if (group, kind) not in model:
                     report.check("budget", False, f"{label} {group}: the model has no {kind}")
                     continue
@@ -698,7 +696,7 @@ def check_models(report, views, design, figures, tolerance):
                 counted = value + mean if kind == "setup" else value - mean
                 report.check("budget", counted <= limit,
                              f"{label} {group} {kind} {counted:.3f} ns from the mean arrival ({port}), "
-                             f"limit {limit:.2f} ns ({delay} ns at {CORE_PERIOD_NS} ns)")
+                             f"limit {limit:.2f} ns ({delay} ns at {period} ns)")
 
 
 # ---------------------------------------------------------------- Main --------
@@ -707,7 +705,10 @@ def main():
     parser.add_argument("--build", default="build/flow", help="folder of final.odb")
     parser.add_argument("--views", help="views to check; default BUILD/views")
     parser.add_argument("--flat", help="flat figures of an earlier run on the same database and parasitics")
+    parser.add_argument("--settings", default=os.environ.get("FLOW_SETTINGS", "flow/settings.tcl"))
     arguments = parser.parse_args()
+    settings = read_settings(arguments.settings)
+    period, budget = float(settings["core_period_ns"]), float(settings["port_budget_ns"])
     views = arguments.views or os.path.join(arguments.build, "views")
     odb = os.path.join(arguments.build, "final.odb")
 
@@ -724,6 +725,8 @@ def main():
         inputs = [odb] + [os.path.join(arguments.build, "views", f"cloncurry_sova_{corner}.spef") for corner in CORNERS]
         inputs += [os.path.join(ROOT, "constraints", f"cloncurry_sova_{mode}.sdc") for mode in MODES]
         inputs += [os.path.join(ROOT, "flow", name) for name in ("settings.tcl", "common.tcl", "rc.tcl")]
+        if os.path.normpath(arguments.settings) != os.path.join("flow", "settings.tcl"):
+            inputs += [os.path.join(ROOT, arguments.settings)]
         missing = [path for path in inputs if not os.path.isfile(path)]
         if missing:
             raise Failure(f"missing {', '.join(missing)}")
@@ -739,7 +742,7 @@ def main():
             figures = flat_timing(odb, os.path.join(arguments.build, "views"), design)
             with open(os.path.join(views, "check_views_flat.json"), "w") as handle:
                 json.dump({"digest": digest, "figures": figures}, handle, indent=1)
-        check_models(report, views, design, figures, TOLERANCE_NS)
+        check_models(report, views, design, figures, TOLERANCE_NS, period, budget)
     except Failure as error:
         print(f"FAIL {'read':<16} {error}")
         sys.exit(f"check_views: cannot run: {str(error).splitlines()[0]}")
