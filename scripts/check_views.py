@@ -608,7 +608,7 @@ def check_lef(report, lef, design):
     report.check("lef-straps-open", not overlaps, f"{overlaps} {SUPPLY_LAYER} obstructions over the supply straps")
 
 
-def check_models(report, views, design, figures, tolerance, period, budget):
+def check_models(report, views, design, figures, tolerance, core_period, budget):
     budgets = [("samples", "setup", budget), ("early decisions", "clock-to-output", budget),
                ("decoded output", "clock-to-output", DECODED_BUDGET_NS)]
     directions = {name: pin["direction"] for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
@@ -688,7 +688,7 @@ def check_models(report, views, design, figures, tolerance, period, budget):
                             + ("none" if hold_slack is None else f"{-hold_slack:.3f} ns") + " at the clock pin, flat")
             mean = session["clocks"]["core_clk"]["mean"]
             for group, kind, delay in budgets:
-                limit = period - delay - CORE_UNCERTAINTY_NS
+                limit = core_period - delay - CORE_UNCERTAINTY_NS
                 if (group, kind) not in model:
                     report.check("budget", False, f"{label} {group}: the model has no {kind}")
                     continue
@@ -696,7 +696,7 @@ def check_models(report, views, design, figures, tolerance, period, budget):
                 counted = value + mean if kind == "setup" else value - mean
                 report.check("budget", counted <= limit,
                              f"{label} {group} {kind} {counted:.3f} ns from the mean arrival ({port}), "
-                             f"limit {limit:.2f} ns ({delay} ns at {period} ns)")
+                             f"limit {limit:.2f} ns ({delay} ns at {core_period} ns)")
 
 
 # ---------------------------------------------------------------- Main --------
