@@ -151,6 +151,14 @@ test-views-check: views
 	   if ! grep -qE "$$expected" $$copy/check.log; then echo "FAULT MISREPORTED: $$fault (wanted: $$expected)" >&2; exit 1; fi; \
 	   echo "fault caught: $$fault"; \
 	 done
+	@copy=$(BUILD)/faults/views_budget; rm -rf $$copy; mkdir -p $$copy; \
+	 { cat $(FLOW_SETTINGS); echo 'set port_budget_ns [expr {$$core_period_ns - 0.5}]'; } > $$copy/settings.tcl; \
+	 cp -r $(VIEWS) $$copy/views; \
+	 if $(PYTHON) scripts/check_views.py --build $(BUILD) --settings $$copy/settings.tcl --views $$copy/views \
+	      > $$copy/check.log 2>&1; then echo "FAULT MISSED: budget" >&2; exit 1; fi; \
+	 if ! grep -qE "^FAIL budget .*func slow samples setup" $$copy/check.log; then \
+	   echo "FAULT MISREPORTED: budget" >&2; exit 1; fi; \
+	 echo "fault caught: budget"
 
 # ---------------------------------------------------------------- Sign-off ----
 # Every stage from the sources, then the full sign-off run and the project's
