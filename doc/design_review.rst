@@ -299,3 +299,100 @@ setup left at an SRAM input, the port skew, shift mode and the separate
 analysis, cut blocks down to one step, two and three writes in quick
 succession, a core reset with an access at R5, the new crossing, the
 four-state start and the counts of new and changed registers.
+
+4 Release 2.0, the 150 MHz grade
+================================
+
+The grade's plan (specification, section 15, with the grade's settings,
+constraints and sign-off configuration) was reviewed before its first full
+flow run by a reviewer with no part in it, from the requirements, the
+specification and those files. The reviewer ran no tool, and worked every
+case by arithmetic on the plan and run 17's record. The findings are listed
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - The plan gave the loop "about 6.15 ns". On run 17's worst loop path
+       at 6.66 ns the data path may take 6.66 - 0.2 - 0.337 - 0.051 =
+       6.07 ns against 6.05 ns, which leaves +0.020 ns, less than the
+       0.23 ns by which the kit's Liberty reads the loop slower.
+     - Specification, section 15.3 states the 6.07 ns budget and holds the
+       loop to +0.23 ns with sign-off's Liberty (5.84 ns of data path).
+     - Run 23: ``acs_loop`` +0.319 ns at slow in the flow and in sign-off's
+       slack report.
+   * - G2
+     - medium
+     - One copy of the bank roles per bank does not remove the crossings:
+       their loads lie on both sides of the 784 um channel, and the plan
+       dropped the measured 0.49 to 0.82 ns bank-control margin.
+     - The RTL patch was measured (run 24) and is not used. Bank control
+       takes the margin that its own difference in run 23 calls for
+       (0.30 ns, specification, section 15.4).
+     - Runs 23 and 24 (bank control at +0.79 ns or more after routing in
+       run 24; ``decode_*pipe*`` met in run 23).
+   * - G3
+     - medium
+     - Clock targets scaled with the period (0.70 ns of skew, 2.4 ns of
+       insertion) would let a tree cost cross-region paths 0.47 ns more
+       than run 17's, with seven families within 0.1 ns of zero.
+     - Specification, section 15.5 derives 0.30 ns of skew and 2.2 ns of
+       insertion from the budget table's own tree.
+     - ``scripts/check_targets.py`` with the grade's settings, each routed
+       run.
+   * - G4
+     - medium
+     - The margins rested on run 17 alone, and its global-route figure
+       estimated again from the saved routes read 0.156 ns worse than the
+       stage's own.
+     - Margins come from the grade's own run 23, whose two global-route
+       figures agree within 7 ps. Section 15.4 gives both runs'
+       differences and says that a margin is a sample, not a bound. The
+       Metal5 fit was not changed.
+     - Run 25 record (margins of run 23 applied).
+   * - G5
+     - medium
+     - The margins of section 15.4 stood in no settings file, so repair
+       worked to zero.
+     - ``family_setup_margins`` in the grade's settings, applied as setup
+       uncertainty on each family's capture flip-flops during global-route
+       repair.
+     - Run 25 log (each family's pin count and margin).
+   * - G6
+     - low
+     - The loop's "margin 0" rested on 85 of 120 metric-register endpoints.
+     - The 85 were run 17's endpoints below +0.6 ns. Run 23's difference
+       is given over all 120.
+     - Run 23 record.
+   * - G7
+     - low
+     - The sample and early budgets fall from 4.64 to 4.33 ns, which takes
+       0.31 ns from the neighbour without need.
+     - None. The budgets are 65% of the shared period, because timing
+       recovery runs on the same 6.66 ns clock, and the locked limits of
+       the grade state 4.33 ns.
+     - Sign-off's slack and sdc checks.
+   * - G8
+     - low
+     - The block keeps the whole 3% of static drop, although the chip's
+       drop above the feed points adds to it.
+     - The integration notes give the block's own drop (fed at the chip's
+       TopVia2 crossings) as its share, and leave the rest of 3% to the
+       chip.
+     - Sign-off's ir check, run 23 and the release run.
+
+The cases worked and found sound were the loop at the fast corner, the
+ports with a register at the edge of the 0.5 ns window (sample +0.672,
+early +0.965 and decoded +0.494 ns on run 17 at 6.66 ns), the
+early-decision latency of 10 of 12 cycles, the throughput of 300.3 Mbit/s,
+the floorplan's area window (347,645 to 389,925 um2) and die area, the SRAM
+reads at a lead of 0.3 ns, the agreement of the SDC, the modes and the
+locked limits, and the five recorded global-route-to-routed moves.

@@ -827,17 +827,19 @@ Sample and early-decision budgets  4.64 ns      4.33 ns
 Throughput                         280 Mbit/s   300 Mbit/s
 =================================  ===========  ===========
 
-The sources are built into ``build/grade/src`` from release 1.1's patched
-copy (``eco/erasure.patch``) and the grade's RTL patch, ``grade/speed.patch``,
-applied after it, with the 6.66 ns period in the copy's design description.
-The testbench, the reference model and the cases stay release 1.1's. The grade's other inputs are listed in the following table.
+The sources are release 1.1's patched copy (``eco/erasure.patch``), built
+into ``build/grade/src`` with the 6.66 ns period in the copy's design
+description. The testbench, the reference model and the cases are release
+1.1's. The RTL patch that the plan below proposed was built and measured
+(run 24) and is not used (section 15.3). The grade's other inputs are
+listed in the following table.
 
 ===================================  ==============================================
 File                                 Contents
 ===================================  ==============================================
 ``flow/settings_150.tcl``            reads ``flow/settings.tcl`` and replaces the
-                                     period, port budgets, die and standard-cell
-                                     Liberty
+                                     period, port budgets, die, standard-cell
+                                     Liberty, clock targets and family margins
 ``constraints/``                     both modes' SDC, which take ``core_period_ns``
                                      and ``port_budget_ns``
 ``signoff/cloncurry_sova_150.toml``  sign-off configuration with the grade's locked
@@ -936,16 +938,31 @@ Tracer path state to later min tree     +0.497   5.249       21        logic  no
 
 The bank roles and step-address compares, decoded from ``write_bank`` and
 ``step_address``, cross the column within one cycle on nets of 500 to
-940 um driven by cells of size 1 and 2. The grade's RTL patch registers
-them in each bank's own copy, so that no control net crosses the column
-within a cycle. The loop's worst path has 31 stages and 0.06 ns of wire.
-Repair cannot remove its levels, so the RTL patch restructures the compare
-and select inside the loop, with no pipeline stage and no exception, and
-the metric copy follows. The reorder read address and enable are driven by
-an ``xnor2_1`` on 465 um (1.83 ns) and by nets that detour four to five
-times their pin spread round the reorder pair. They are repaired, and get
-an RTL change only if the grade's first run leaves them failing. Every
-patch names the path that it fixes and keeps the output bit-exact.
+940 um driven by cells of size 1 and 2. The planned RTL patch registered
+them in each bank's own copy. The loop's worst path has 31 stages and
+0.06 ns of wire, and the planned patch restructured its compare and select,
+with no pipeline stage and no exception. The reorder read address and
+enable are driven by an ``xnor2_1`` on 465 um (1.83 ns) and by nets that
+detour four to five times their pin spread round the reorder pair, and
+were left to repair.
+
+The loop's budget is counted on run 17's worst loop path at 6.66 ns. The
+capture clock arrives 0.19 ns before the launch clock once derated, CRPR
+returns 0.139 ns of it, and setup takes 0.337 ns, so the data path may
+take 6.66 - 0.2 - 0.337 - 0.051 = 6.07 ns with derate, against run 17's
+6.05 ns. To keep the loop met with the kit's own Liberty as well (0.23 ns
+slower, section 15.2), its data path is held to 5.84 ns, that is a slack
+of at least +0.23 ns with sign-off's Liberty.
+
+The grade's first run on release 1.1's RTL (run 23, no patch) met the
+loop by +0.319 ns and every family by +0.064 ns or more after the ECO
+stage, with sign-off's settings: repair at 6.66 ns upsized the weak drivers
+of every wire-bound family, bank control included. The run with the patch
+(run 24) met by +0.067 ns, but its loop kept only +0.181 ns and the
+add-compare-select decision registers (``intermediate_decision_held`` to
+``exchange_difference_final``) lost 0.29 ns between global route and
+routing and became its worst family. The patch therefore gave no margin
+at the layout, and the grade is built from release 1.1's RTL unchanged.
 
 15.4 Global route against routed parasitics
 -------------------------------------------
@@ -954,44 +971,50 @@ Repair at global route judges the layout on parasitics estimated from the
 global routes, and the routed, extracted database differs from them by
 path family. Across runs 10, 11, 13, 15 and 17 the worst slack moved by
 +0.60, -0.12, +0.83, +0.05 and -0.82 ns between the two, so no single
-margin fits every path. Run 17's global-route database, estimated again
-from its saved routes with the flow's settings at 7.14 ns (-0.158 ns at
-worst, against the stage's own -0.002 ns from its routes before antenna
-repair), was compared endpoint by endpoint with its routed database. The
-following table gives routed slack less global-route slack for each family,
-at its worst routed endpoint and at its most affected one, and the margin
-that the family takes at global-route repair in the grade.
+margin fits every path. Each family therefore takes its own margin, the
+routed slack less the global-route slack at its most affected endpoint in
+the grade's own first run (run 23, which had no margins). The following
+table gives that difference for run 17 at 7.14 ns and for run 23 at
+6.66 ns, both from the global-route database estimated again from its
+saved routes and the routed database with the flow's extraction, endpoint
+by endpoint.
 
-================================================  ================  ==================
-Family                                            Routed less GR    Margin at repair
-================================================  ================  ==================
-``acs_loop`` (85 endpoints)                       +0.263 ns or      0
-                                                  more
-``write_bank`` to decode pipes and write gates    -0.49 to          none once the RTL
-                                                  -0.82 ns          change removes the
-                                                                    crossing nets
-``finalist_index`` to ``error_0``, ``error_1``    -0.29 ns,         0.41 ns
-                                                  -0.41 ns at most
-``issue_step`` to reorder read address, enable    -0.12 ns,         0.18 ns
-                                                  -0.18 ns at most
-Every other family                                0 or more         0
-================================================  ================  ==================
+================================================  ==========  ==========  ==========
+Family                                            Run 17      Run 23      Margin
+                                                  ns          ns          ns
+================================================  ==========  ==========  ==========
+``acs_loop`` (all 120 endpoints)                  +0.263      +0.251      0
+``write_bank`` to decode pipes                    -0.82       -0.30       0.30
+``error_0``, ``error_1`` to final branch          +0.009      -0.49       0.49
+difference
+``finalist_index`` and samples to ``error_0``,    -0.41       -0.31       0.31
+``error_1``
+``issue_step`` to reorder read address, enable    -0.18       -0.27       0.27
+Best-state pick                                   n/a         -0.045      0
+Every other family                                -0.12 or    -0.12 or    0
+                                                  more        more
+================================================  ==========  ==========  ==========
+
+A margin stands as extra setup uncertainty on the family's capture
+flip-flops during the setup repair at global route only
+(``family_setup_margins`` in the grade's settings). Families below 0.05 ns
+are left to the ECO stage, whose own setup margin is 0.05 ns.
 
 The drop has two causes. The first is weak drivers on long nets. Cells of
 size 1 and 2 drive 0.5 to 0.9 mm at 100 to 230 fF, so a stage takes 0.7 to
 1.8 ns and multiplies any error in its load. The second is that the
 estimate underrates those loads. It misses detours (1.39 and 1.79 times the
-pin spread on bank-control and early-decision nets, four to five times
-round the reorder pair), and nets mostly on Metal5 extract at 0.22 to
+pin spread on bank-control and early-decision nets in run 17, four to five
+times round the reorder pair), and nets mostly on Metal5 extract at 0.22 to
 0.23 fF/um against the 0.188 fF/um of the flow's Metal5 fit. On short local
-nets the estimate is pessimistic instead, so the loop gained 0.26 to
-0.30 ns at every endpoint.
+nets the estimate is pessimistic instead, so the loop gained about 0.25 ns
+at every endpoint in both runs.
 
-The bank-control family's 0.82 ns is measured again on the grade's first
-run. The ECO stage repairs the remaining routed differences on extracted
-parasitics. The margins rest on run 17 alone and are measured again on
-each of the grade's routed runs, whose records in ``runs/`` give each
-family's difference.
+The two runs differ by family (the branch-metric differences lost 0.49 ns
+in run 23 and nothing in run 17), so a margin from one run is a sample and
+not a bound. The ECO stage repairs what is left on extracted parasitics,
+and each routed run's record in ``runs/`` gives every family's difference
+again.
 
 15.5 Clock and port-register targets
 -------------------------------------
@@ -1000,19 +1023,21 @@ The clock targets of section 12.5 and the window of the port registers are
 derived again for 6.66 ns from what each protects.
 
 Register skew is taken whole from the setup budget of a path whose launch
-and capture registers lie in different regions. Release 1.0's 0.75 ns was
-11% of its 6.94 ns after uncertainty. The grade keeps that share of 6.46 ns,
-0.75 x 6.46 / 6.94 = 0.70 ns.
+and capture registers lie in different regions. The budget table of
+section 15.3 was measured on run 17's tree, whose skew was 0.272 ns, and
+seven families lie within 0.1 ns of zero there. A tree with more skew takes
+the difference from those families, so the grade holds the skew to
+0.30 ns, the bound that release 1.1's ECO also held.
 
 The 5% derate acts late on the launch clock and early on the capture clock
 over the part of the two clock paths that they do not share, so a path
 loses a tenth of that part. Between regions the shared part is little more
-than the root, and the loss approaches a tenth of the insertion delay,
-0.26 ns at the 140 MHz target of 2.6 ns. Kept to the same share of the
-shorter budget, the target is 2.6 x 6.46 / 6.94 = 2.42 ns, rounded to
-2.4 ns. Inside a region most of the tree is shared. On run 17's worst loop
-path reconvergence pessimism removal returns 0.139 ns of the 0.19 ns by
-which derate separates the two clocks.
+than the root and the trunk's start, so the loss grows by about 0.01 ns for
+every 0.1 ns of insertion delay above run 17's 1.964 ns, on which the
+budget table stands. The grade holds the mean insertion delay to 2.2 ns,
+which costs such a path at most 0.024 ns more than run 17's tree. Inside a
+region most of the tree is shared. On run 17's worst loop path CRPR
+returns 0.139 ns of the 0.19 ns by which derate separates the two clocks.
 
 The SRAM clock lead adds to the read path of section 15.3, whose 0.90 ns
 before setup at 6.66 ns is 0.48 ns shorter than at 140 MHz. It also covers
@@ -1035,8 +1060,8 @@ in the following table with run 17's figures.
 ==================================  =============  =============  ==============  ============================
 Target                              140 MHz        150 MHz        Run 17          Held by
 ==================================  =============  =============  ==============  ============================
-``core_clk`` register skew          0.75 ns        0.70 ns        0.272 ns        ``scripts/check_targets.py``
-``core_clk`` mean insertion delay   2.6 ns         2.4 ns         1.964 ns        ``scripts/check_targets.py``
+``core_clk`` register skew          0.75 ns        0.30 ns        0.272 ns        ``scripts/check_targets.py``
+``core_clk`` mean insertion delay   2.6 ns         2.2 ns         1.964 ns        ``scripts/check_targets.py``
 SRAM clock lead on register mean    0.3 to 0.8 ns  0.3 to 0.8 ns  0.407 to        ``scripts/check_targets.py``
                                                                   0.558 ns
 Port registers from the mean        0.5 ns         0.5 ns         0.085 ns        sign-off's clock check
@@ -1064,5 +1089,7 @@ first run shows a reason to change them.
 15.7 Latencies
 --------------
 
-The grade's latencies are those of section 11.4 unless the RTL change adds
-a stage; the interface datasheet gives them.
+The grade is release 1.1's RTL, so its latencies in cycles are those of
+section 11.4: 10 cycles from a sample pair to its early decisions and
+3S + 121 = 841 cycles to its decoded output. At 6.66 ns they are 66.6 ns
+and 5.60 us.

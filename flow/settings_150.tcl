@@ -32,11 +32,7 @@ set cell_lib_slow      $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 set cell_lib_fast      $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 # ---------------------------------------------------------------- Routing -----
-# Routed less global-route slack of each family in the grade's first run
-# (run 23; specification, section 15.4), as margins at global-route repair
-set family_setup_margins {
-  u_branch_metric.final_branch_difference*          0.49
-  u_branch_metric.error_*                           0.31
-  u_survivor_memory.decode_*pipe*                   0.30
-  u_parity_postprocessor.u_reorder_buffer.read_*    0.27
-}
+# No family takes a margin at global-route repair. Run 23's own differences
+# as margins (run 25) brought the routed slack from -0.214 to +0.013 ns, but
+# the ECO stage then did not converge (specification, section 15.4).
+set family_setup_margins {}

@@ -70,6 +70,22 @@ Run   Stage and change             Parasitics     WNS ns    TNS ns    Hold ns   
 20    clean 1.0 rebuild, sign-off  sign-off       0.107     0.00      0.058     0         0      444,974    19
 20    ECO 1.1, SIGNOFF PASS        sign-off       0.123     0.00      0.058     n/a       0      446,455    19
 21    release check on run 20      sign-off       0.123     0.00      0.058     n/a       0      446,455    21
+22    place, kit Liberty           placement      -0.568    -4.52     -0.723    n/a       n/a    n/a        23
+22    tree stage, kit Liberty      placement      -0.021    -0.02     0.050     n/a       n/a    n/a        23
+23    place, platform Liberty      placement      -0.547    -2.72     -0.719    n/a       n/a    n/a        23
+23    tree and repair              placement      -0.146    -0.15     0.049     n/a       n/a    n/a        23
+23    global route after tree      global route   -5.153    -751.22   0.053     0         n/a    n/a        23
+23    repaired at global route     global route   -0.014    -0.01     0.050     0         n/a    n/a        23
+23    routed                       extracted      -0.214    -0.60     0.032     0         0      n/a        23
+23    ECO round 1                  extracted      -0.574    -5.05     0.048     0         0      n/a        23
+23    ECO round 2                  extracted      0.064     0.00      0.051     0         0      n/a        23
+23    sign-off trial, FAIL         sign-off       0.064     0.00      0.051     0         0      449,060    23
+24    place, RTL patch             placement      -0.234    -3.23     -0.719    n/a       n/a    n/a        24
+24    tree and repair              placement      -0.452    -0.90     0.049     n/a       n/a    n/a        24
+24    global route after tree      global route   -6.076    -410.54   0.054     0         n/a    n/a        24
+24    repaired, run 17's margins   global route   -0.088    -0.13     0.052     0         n/a    n/a        24
+24    routed                       extracted      -0.103    -0.56     0.012     0         0      n/a        24
+24    ECO round 1                  extracted      0.067     0.00      0.050     0         0      447,253    24
 ====  ===========================  =============  ========  ========  ========  ========  =====  =========  ==========
 
 Records:
@@ -100,6 +116,12 @@ Records:
   (``eco_cells.png``).
 * ``21_release_1_1_check.rst``: ``signoff run --release`` of the ECO's
   configuration on run 20's build at commit 009eaaa, SIGNOFF PASS.
+* ``23_grade_first_run.rst``: runs 22 and 23, the first layouts of the
+  150 MHz grade, the standard-cell Liberty that the flow now shares with
+  sign-off, the family differences that set the grade's margins and a
+  sign-off trial, with the picture of the layout (``grade_route_23.png``).
+* ``24_grade_rtl_patch.rst``: run 24, the grade with an RTL patch and run
+  17's margins at global route, and why the patch was not adopted.
 * ``11_clean_signoff.rst``: ``make signoff`` from a clean checkout with the
   fitted parasitics; setup, hold and clock-pin slew met.
 
