@@ -335,10 +335,10 @@ in the following table.
        their loads lie on both sides of the 784 um channel, and the plan
        dropped the measured 0.49 to 0.82 ns bank-control margin.
      - The RTL patch was measured (run 24) and is not used. Bank control
-       takes the margin that its own difference in run 23 calls for
-       (0.30 ns, specification, section 15.4).
+       lost 0.30 ns from global route to routing in run 23, and the ECO
+       stage repaired it (specification, section 15.4).
      - Runs 23 and 24 (bank control at +0.79 ns or more after routing in
-       run 24; ``decode_*pipe*`` met in run 23).
+       run 24; ``decode_*pipe*`` met after run 23's ECO).
    * - G3
      - medium
      - Clock targets scaled with the period (0.70 ns of skew, 2.4 ns of
@@ -353,18 +353,19 @@ in the following table.
      - The margins rested on run 17 alone, and its global-route figure
        estimated again from the saved routes read 0.156 ns worse than the
        stage's own.
-     - Margins come from the grade's own run 23, whose two global-route
-       figures agree within 7 ps. Section 15.4 gives both runs'
-       differences and says that a margin is a sample, not a bound. The
-       Metal5 fit was not changed.
-     - Run 25 record (margins of run 23 applied).
+     - Margins were measured again on the grade's own run 23, whose two
+       global-route figures agree within 7 ps, and applied in run 25. Its
+       routed slack rose from -0.214 to +0.013 ns, but its ECO stage did
+       not converge (-0.414 ns), so the grade takes none (specification,
+       section 15.4). The Metal5 fit was not changed.
+     - Runs 23 and 25; the ECO's non-convergence is listed in the README.
    * - G5
      - medium
      - The margins of section 15.4 stood in no settings file, so repair
        worked to zero.
-     - ``family_setup_margins`` in the grade's settings, applied as setup
+     - ``family_setup_margins`` in the settings, applied as setup
        uncertainty on each family's capture flip-flops during global-route
-       repair.
+       repair. The grade's list is empty after run 25.
      - Run 25 log (each family's pin count and margin).
    * - G6
      - low

@@ -495,17 +495,25 @@ minimum delay of 0 from the mean arrival, so its hold value less the mean
 arrival must stay below -0.05 ns, and every output holds its data for its
 earliest clock-to-output after the mean arrival. Those figures are given in
 the following table, in ns. The earliest clock-to-output is the flat
-block's, since the models do not carry it.
+block's, since the models do not carry it, and is that of the group's
+earliest pin (``early_bits[1]``, ``decoded_reliability_0[2]`` and
+``ring_out_data[7]``).
 
 ==========================================  ========  ========
 Figure                                      Slow      Fast
 ==========================================  ========  ========
 Samples, hold less the mean                 -0.465    -0.209
 Ring inputs, hold less the mean             -0.354    -0.143
-Early decisions, earliest output            0.666     0.236
-Decoded output, earliest output             2.017     0.743
-Ring outputs, earliest output               0.938     0.341
+Early decisions, earliest output            0.624     0.223
+Decoded output, earliest output             0.585     0.253
+Ring outputs, earliest output               0.503     0.206
 ==========================================  ========  ========
+
+Earlier issues of these notes gave the latest of the pins' earliest
+figures for each group (decoded output 2.017 ns at slow), because the
+views' check kept the largest figure of every kind. The check now keeps
+the smallest for the earliest output, and the table above was taken from
+run 26's rebuild of release 1.0, which equals run 17.
 
 6 Resets
 ========
@@ -826,3 +834,261 @@ budgets are release 1.0's. The models of ``views/1.1/`` are written from
 release 1.1's own database and parasitics, and their values differ from
 release 1.0's in many arcs by small amounts, so the chip must take the
 models of the release whose GDS it places.
+
+11 Release 2.0: 150 MHz grade
+=============================
+
+11.1 Change
+-----------
+
+Release 2.0 is release 1.1's function, ERASE_FAILED included, closed at
+150 MHz. It is a new layout from synthesis, not an ECO, built into
+``build/grade/`` from release 1.1's sources with the grade's settings. The
+chip places it in the place of the 1.x block. Its abstract is byte for byte
+release 1.0's and release 1.1's, so the outline, the pins and their order,
+layers and positions (section 3), the supply straps (section 4.1) and the
+feed points of section 10.4 are unchanged. The latencies in cycles are
+release 1.1's, as the interface datasheet, section 4, gives them.
+
+What changes for the chip is given in the following table.
+
+==================================  ============  ============
+Item                                Release 1.1   Release 2.0
+==================================  ============  ============
+``core_clk`` in function mode       7.14 ns       6.66 ns
+Sample and early-decision budgets   4.64 ns       4.33 ns
+Decoded output budget               3.2 ns        3.2 ns
+Ring port budgets (40 ns period)    16 ns         16 ns
+``core_clk`` in shift mode          40 ns         40 ns
+Throughput of the testbench         280.1 Mbit/s  300.3 Mbit/s
+==================================  ============  ============
+
+The uncertainties, derates, port drivers and loads are those of
+section 5.1. Each path between the clocks is bounded by one core period,
+now 6.66 ns, and each reset pin by 6.66 ns to its synchronizers in
+function mode.
+
+The figures of this section are those of run 23, the grade's first full
+build, which ran through the ECO stage, the views and a sign-off trial.
+Its sign-off ended ``SIGNOFF FAIL cloncurry_sova_150 (not signed off):
+29 passed; failed: rebuilt, record``, because the views were not yet
+committed and ``runs/signoff.csv`` had no row for the grade. The release
+run rebuilds the grade from the same inputs.
+
+11.2 Views
+----------
+
+``make grade-views`` writes release 2.0's views to ``build/grade/views/``,
+with the same files and generators as section 2.1. The abstract and the
+``func`` and ``shift`` models at slow and fast are committed in
+``views/2.0/``, and the grade's sign-off configuration
+(``signoff/cloncurry_sova_150.toml``) lists them under ``[[rebuilt]]``. The
+GDS, both netlists, the SPEF of each corner, the SDC of each mode and the
+typical models are built, never committed. The committed files are byte for
+byte those that run 23 built.
+
+The views' check passed all of its 122 items on run 23's views, with no
+difference above 1 ps between a model and the flat block. Its budget items
+in that run were held to limits computed at 40 ns instead of 6.66 ns, so
+the budgets at 6.66 ns were compared by hand (section 11.4). Note that the
+models of ``views/2.0/`` are written from the grade's own database, so the
+chip must take the models of the release whose GDS it places.
+
+11.3 Clocks
+-----------
+
+The clock structure is that of section 5.1, a root buffer at the west pin
+and one trunk for each of eight sink regions. The insertion delays of
+run 23 are given in the following table, in ns from the clock pin. The
+first five rows are the views' check, with a sharp edge at the pin. The
+last two rows are with the SDC's ``sg13g2_buf_4`` at the pin, from the ECO
+stage's clock report, and equal the means that sign-off's clock check
+measured.
+
+==============================  ========  ========  ========  ========
+Figure                          core_clk  core_clk  ring_clk  ring_clk
+                                slow      fast      slow      fast
+==============================  ========  ========  ========  ========
+Earliest sink (model)           1.274     0.555     0.599     0.270
+Earliest register               1.819     0.784     0.599     0.270
+Mean register arrival           1.950     0.846     0.622     0.278
+Latest register                 2.094     0.903     0.647     0.286
+Latest sink (model)             2.094     0.903     0.657     0.292
+Mean, ``sg13g2_buf_4`` driver   2.014     0.868     0.730     0.317
+Register skew, same driver      0.274     0.118     0.047     0.016
+==============================  ========  ========  ========  ========
+
+The grade holds the ``core_clk`` skew to 0.30 ns and the mean insertion to
+2.2 ns at slow. Release 1.1 had 0.256 ns and 1.969 ns. The eight SRAM
+clock pins arrive 0.439 to 0.547 ns ahead of the register mean at slow and
+0.193 to 0.243 ns ahead at fast, within the grade's window of 0.3 to
+0.8 ns at slow. The largest lead is bank1's pair, whose trunk lost one
+delay buffer in the ECO.
+
+Sign-off's clock check found every port register near the mean arrival,
+as the following table shows in ns. The window is 0.5 ns on ``core_clk``
+and 1.2 ns on ``ring_clk``.
+
+=============  ========  ========  ========
+Clock          Slow      Typical   Fast
+=============  ========  ========  ========
+``core_clk``   0.098     0.054     0.045
+``ring_clk``   0.025     0.017     0.008
+=============  ========  ========  ========
+
+The chip balances its clock to the mean register arrival, as in
+section 5.1.
+
+11.4 Port timing
+----------------
+
+Every budget counts from the mean register arrival (section 5.3). At
+6.66 ns with 0.2 ns of uncertainty, the samples and early decisions leave
+6.66 - 4.33 - 0.2 = 2.13 ns inside the block, and the decoded output
+6.66 - 3.2 - 0.2 = 3.26 ns. The block's share from run 23's models,
+counted from the flat block's mean register arrival, is given in the
+following table in ns.
+
+====================  ===================  ========  ========  ========
+Ports                 Budget               Limit     Slow      Fast
+====================  ===================  ========  ========  ========
+Samples               input 4.33 ns        2.13 ns   1.468     0.505
+Early decisions       output 4.33 ns       2.13 ns   0.616     0.220
+Decoded output        output 3.2 ns        3.26 ns   2.989     1.337
+Ring inputs           input 16 ns          23.2 ns   3.405     1.260
+Ring outputs          output 16 ns         23.2 ns   1.069     0.385
+====================  ===================  ========  ========  ========
+
+The decoded output keeps 0.27 ns of its limit, against 1.48 ns in
+release 1.0 (section 5.3). Every
+input's hold value less the mean arrival stays below -0.05 ns, at
+-0.441 ns (slow) and -0.209 ns (fast) on the samples and -0.415 ns and
+-0.164 ns on the ring inputs.
+
+The models carry only the latest clock-to-output of each pin, so the
+chip's hold check at the receiving registers must use the earliest figures
+of the following table, from run 23's flat timing (``check_views_flat.json``)
+at each corner. Each is the least over the group's pins, in ns from the
+clock pin with a sharp edge, and in brackets less the mean register
+arrival. The check's own report names, for each group, the latest of the
+pins' earliest figures, so those lines must not be used for hold.
+
+==================  ==============================  ==============  ==============
+Outputs             Earliest pin                    Slow            Fast
+==================  ==============================  ==============  ==============
+Early decisions     ``early_bits[0]``               2.435 (0.485)   1.023 (0.178)
+Decoded output      ``decoded_reliability_0[3]``    2.473 (0.522)   1.073 (0.228)
+Ring outputs        ``ring_out_data[6]``            1.144 (0.522)   0.491 (0.213)
+Core scan outputs   ``scan_out[1]``                 3.125 (1.175)   1.283 (0.437)
+Ring scan output    ``scan_out[7]``                 2.384 (1.762)   0.979 (0.701)
+==================  ==============================  ==============  ==============
+
+Where the chip times from the models alone, it must add a hold margin at
+each output group's receiving registers. The margin is the largest
+difference at any pin of the group between the pin's latest
+clock-to-output, which the model carries, and its own earliest. The margins,
+and each group's spread from its earliest pin to the model's latest
+clock-to-output, are given in the following table in ns.
+
+==================  ========  ========  ========  ========
+Outputs             Margin    Margin    Spread    Spread
+                    slow      fast      slow      fast
+==================  ========  ========  ========  ========
+Early decisions     0.023     0.008     0.131     0.043
+Decoded output      0.165     0.054     2.466     1.109
+Ring outputs        0.089     0.029     0.547     0.172
+Core scan outputs   0.145     0.046     1.366     0.606
+Ring scan output    0.081     0.023     0.081     0.023
+==================  ========  ========  ========  ========
+
+The margins are taken from the flat block's latest and earliest figure of
+each pin. The views' check holds each group's latest pin of the model to
+the flat figure within 10 ps, and compares no other pin. A chip that
+applies one figure to a whole group, for example as the minimum of an
+output delay, must take the group spread.
+
+11.5 Timing
+-----------
+
+Run 23's sign-off trial met setup with +0.064 ns at slow and hold with
++0.051 ns at fast in function mode, and +4.361 ns of setup in shift mode.
+The ``acs_loop`` group kept +0.319 ns at slow. Release 1.1 had +0.123 ns,
++0.058 ns and +4.654 ns.
+
+11.6 Power and drop
+-------------------
+
+Sign-off's power check of run 23 ran on the testbench's workload run with
+``core_clk`` at 6.66 ns and ``ring_clk`` at 40 ns, in function mode at the
+typical corner, with activity annotated on every one of 88,415 pins. Its
+figures are given in the following table. Glitch power is not included, as
+in section 4.2.
+
+==================================  ==========  ===========
+Figure                              Run 23      Release 1.1
+                                                (run 20)
+==================================  ==========  ===========
+Total power                         75.72 mW    70.79 mW
+Current from ``VDD`` at 1.20 V      63.1 mA
+SRAM macros                         30.52 mW
+Clock network                       14.09 mW
+Sequential cells                    21.24 mW
+Combinational cells                 9.87 mW
+Leakage, included above             0.008 mW
+==================================  ==========  ===========
+
+The power grows by 7% against release 1.1, close to the ratio of the clock
+frequencies (7.2%).
+
+The grade's feed points (``signoff/cloncurry_sova_150_power.toml``) are
+written by ``scripts/power_sources.py`` from the grade's routed DEF and
+are those of release 1.1, 368 on ``VDD`` and 395 on ``VSS``. The chip's
+obligation is therefore that of section 10.4: TopMetal2 straps east to
+west over the whole block, 12 um wide, alternating every 37.8 um, with an
+array of 1 x 6 TopVia2 cuts at every crossing of a strap of the same net.
+Sign-off holds each feed point ideal. The static drop that run 23's
+sign-off found on each rail is given in the following table.
+
+=========  ========  ==========  =========================================
+Rail       Drop      Of 1.20 V   Worst cell
+=========  ========  ==========  =========================================
+``VDD``    1.97 mV   0.164%      ``wire4054`` at 13.4, 423.8
+``VSS``    2.52 mV   0.210%      ``u_branch_metric.error_1[47]`` flip-flop
+                                 at 522.7, 321.0
+=========  ========  ==========  =========================================
+
+These figures are the block's own share of the 3% limit on each rail,
+counted from the feed points to its cells. The rest of the 3%, 2.84% on
+``VDD`` and 2.79% on ``VSS`` (34.0 mV and 33.5 mV), is left to the chip's
+grid above the feed points, its TopMetal2 straps and TopVia2 arrays
+included. The TopVia2 array of a crossing adds about 0.2 mV at the busiest
+crossing, estimated from section 10.5 scaled by the power.
+
+11.7 Scan
+---------
+
+The chains are built as in section 7, and run 23's placement gave them the
+lengths listed in the following table, those of release 1.1. Ten
+flip-flops, the first stages of the synchronizers, are not scanned. The
+scan shift simulation (``scripts/scan_shift_sim.py``) of run 23's final
+netlist flushed each chain.
+
+=========  ============  ============
+Chains     Clock         Flip-flops
+=========  ============  ============
+0 to 5     ``core_clk``  494 each
+6          ``core_clk``  490
+7          ``ring_clk``  41
+=========  ============  ============
+
+The shift mode is unchanged, with both clocks at 40 ns. The timing of
+``scan_en`` from run 23's flat block, with the case analysis lifted, is
+given in the following table in ns, as in section 7.
+
+================  ========  ========  ========  ========
+Figure            core_clk  core_clk  ring_clk  ring_clk
+                  slow      fast      slow      fast
+================  ========  ========  ========  ========
+Setup             4.768     1.619     5.625     2.103
+Hold              -0.174    0.110     -2.881    -1.062
+================  ========  ========  ========  ========

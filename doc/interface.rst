@@ -240,6 +240,10 @@ which step *n* is at the sample ports to the edge at which it is on the
 decoded output. It is a constant of the design, 3S + 121 cycles, which is
 841 cycles at U = 32 (S = 240).
 
+Release 2.0, the 150 MHz grade, has the same latencies in cycles: 10 cycles
+to the early decisions and 3S + 121 = 841 cycles to the decoded output at
+U = 32. With ``core_clk`` at 6.66 ns these are 66.6 ns and 5.60 us.
+
 5 Register ring
 ===============
 

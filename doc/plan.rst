@@ -902,8 +902,9 @@ following table with the change planned for it. The data path is counted
 from the launch clock pin, with derate. A family is wire-bound where most
 of its delay lies in small cells driving 0.4 to 2.0 mm, and logic-bound
 where it is spread over many stages with short wires. Repair is the flow's
-timing repair at 6.66 ns with the margins of section 15.4. The grade's
-first run measures every family again on its own netlist.
+timing repair at 6.66 ns, at first planned with run 17's margins (section
+15.4). The grade's first run measures every family again on its own
+netlist.
 
 ======================================  =======  ==========  ========  =====  ==============================
 Family (start to end)                   Slack    Data        Depth     Cause  Planned change
@@ -971,17 +972,16 @@ Repair at global route judges the layout on parasitics estimated from the
 global routes, and the routed, extracted database differs from them by
 path family. Across runs 10, 11, 13, 15 and 17 the worst slack moved by
 +0.60, -0.12, +0.83, +0.05 and -0.82 ns between the two, so no single
-margin fits every path. Each family therefore takes its own margin, the
-routed slack less the global-route slack at its most affected endpoint in
-the grade's own first run (run 23, which had no margins). The following
-table gives that difference for run 17 at 7.14 ns and for run 23 at
-6.66 ns, both from the global-route database estimated again from its
-saved routes and the routed database with the flow's extraction, endpoint
-by endpoint.
+margin fits every path. The difference was therefore measured for each
+family, on run 17 at 7.14 ns and on the grade's first run (run 23, no
+margins) at 6.66 ns, both from the global-route database estimated again
+from its saved routes and the routed database with the flow's extraction,
+endpoint by endpoint. The following table gives it at each family's most
+affected endpoint, with the margin that run 25 took from run 23.
 
 ================================================  ==========  ==========  ==========
-Family                                            Run 17      Run 23      Margin
-                                                  ns          ns          ns
+Family                                            Run 17      Run 23      Run 25
+                                                  ns          ns          margin ns
 ================================================  ==========  ==========  ==========
 ``acs_loop`` (all 120 endpoints)                  +0.263      +0.251      0
 ``write_bank`` to decode pipes                    -0.82       -0.30       0.30
@@ -997,8 +997,15 @@ Every other family                                -0.12 or    -0.12 or    0
 
 A margin stands as extra setup uncertainty on the family's capture
 flip-flops during the setup repair at global route only
-(``family_setup_margins`` in the grade's settings). Families below 0.05 ns
-are left to the ECO stage, whose own setup margin is 0.05 ns.
+(``family_setup_margins`` in the grade's settings). With these margins
+run 25's routed database met by +0.013 ns, against -0.214 ns in run 23.
+Its ECO stage then did not converge: each round's repair buffered the
+2 mm ``step_address`` net to the three banks' address registers with a
+small buffer sized on placement estimates, the reroute failed it again
+(-0.781, -0.609 and -0.245 ns in later rounds), and the stage ended at
+-0.414 ns after five rounds. Run 23's ECO met in two rounds. The grade is
+therefore built with no family margins, which is run 23's flow, and the
+ECO's behaviour on that net stays an open weakness.
 
 The drop has two causes. The first is weak drivers on long nets. Cells of
 size 1 and 2 drive 0.5 to 0.9 mm at 100 to 230 fF, so a stage takes 0.7 to

@@ -86,6 +86,15 @@ Run   Stage and change             Parasitics     WNS ns    TNS ns    Hold ns   
 24    repaired, run 17's margins   global route   -0.088    -0.13     0.052     0         n/a    n/a        24
 24    routed                       extracted      -0.103    -0.56     0.012     0         0      n/a        24
 24    ECO round 1                  extracted      0.067     0.00      0.050     0         0      447,253    24
+25    place, run 23's flow         placement      -0.547    -2.72     -0.719    n/a       n/a    n/a        25
+25    tree and repair              placement      -0.146    -0.15     0.049     n/a       n/a    n/a        25
+25    repaired, family margins     global route   0.003     0.00      0.050     0         n/a    n/a        25
+25    routed                       extracted      0.013     0.00      0.032     0         0      n/a        25
+25    ECO round 1                  extracted      -0.781    -8.04     0.051     n/a       0      n/a        25
+25    ECO round 2                  extracted      -0.021    -0.02     0.051     n/a       0      n/a        25
+25    ECO round 3                  extracted      -0.609    -5.23     0.051     n/a       0      n/a        25
+25    ECO round 4                  extracted      -0.245    -4.30     0.051     n/a       0      n/a        25
+25    ECO round 5, not converged   extracted      -0.414    -8.71     0.051     n/a       0      n/a        25
 ====  ===========================  =============  ========  ========  ========  ========  =====  =========  ==========
 
 Records:
@@ -122,6 +131,9 @@ Records:
   sign-off trial, with the picture of the layout (``grade_route_23.png``).
 * ``24_grade_rtl_patch.rst``: run 24, the grade with an RTL patch and run
   17's margins at global route, and why the patch was not adopted.
+* ``25_grade_family_margins.rst``: run 25, the grade with run 23's family
+  differences as margins at global route, its met routed database and the
+  ECO stage that did not converge, with its cause.
 * ``11_clean_signoff.rst``: ``make signoff`` from a clean checkout with the
   fitted parasitics; setup, hold and clock-pin slew met.
 

@@ -492,8 +492,14 @@ def flat_figures(session, directions):
             else:
                 kinds = [("setup", None if port["max"] is None else period - port["max"]),
                          ("hold", None if port["min"] is None else -port["min"])]
+            # The earliest output of a group is its smallest figure; every other
+            # kind is its worst, the largest.
             for kind, value in kinds:
-                if value is not None and ((group, kind) not in found or value > found[(group, kind)][0]):
+                if value is None:
+                    continue
+                earliest = kind == "earliest clock-to-output"
+                if (group, kind) not in found or (value < found[(group, kind)][0] if earliest else
+                                                  value > found[(group, kind)][0]):
                     found[(group, kind)] = (value, name)
     return found
 
