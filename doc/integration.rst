@@ -13,7 +13,7 @@ Cloncurry-SOVA integration notes
 Cloncurry-SOVA is the soft-output Viterbi detector and parity postprocessor
 of the read channel, hardened as one flat block on IHP SG13G2 with eight
 SRAM macros inside. It runs on ``core_clk`` at 140 MHz and on ``ring_clk``
-at 25 MHz, two asynchronous clocks, and has one supply pair, ``VDD`` and
+at 25 MHz (release 2.0: ``core_clk`` at 150 MHz), two asynchronous clocks, and has one supply pair, ``VDD`` and
 ``VSS``, on TopMetal1 straps. The chip places it as a hard macro, feeds the
 straps from TopMetal2, balances the clocks to it and times it from the
 models below. Its ports, registers and reset behaviour are specified in the
@@ -26,8 +26,10 @@ views are those of run 17, the release run, which built the block with
 by run 17, whose sign-off ended SIGNOFF PASS (section 9).
 
 Release 1.1 adds the erasure of failed blocks as an ECO on release 1.0's
-layout. Sections 1 to 9 describe release 1.0, and section 10 gives what
-release 1.1 changes for the chip.
+layout, and release 2.0 is release 1.1's function laid out anew at
+150 MHz in the same outline. Sections 1 to 9 describe release 1.0,
+section 10 gives what release 1.1 changes for the chip, and section 11
+what release 2.0 changes.
 
 2 Hand-off views
 ================
@@ -868,12 +870,10 @@ section 5.1. Each path between the clocks is bounded by one core period,
 now 6.66 ns, and each reset pin by 6.66 ns to its synchronizers in
 function mode.
 
-The figures of this section are those of run 23, the grade's first full
-build, which ran through the ECO stage, the views and a sign-off trial.
-Its sign-off ended ``SIGNOFF FAIL cloncurry_sova_150 (not signed off):
-29 passed; failed: rebuilt, record``, because the views were not yet
-committed and ``runs/signoff.csv`` had no row for the grade. The release
-run rebuilds the grade from the same inputs.
+The figures of this section are those of run 26, the release run from a
+clean checkout, whose grade build repeated the grade's first full run
+(run 23) stage by stage and gave a byte-equal netlist. Its sign-off ended
+``SIGNOFF PASS cloncurry_sova_150: 30 passed``.
 
 11.2 Views
 ----------
@@ -884,13 +884,12 @@ with the same files and generators as section 2.1. The abstract and the
 ``views/2.0/``, and the grade's sign-off configuration
 (``signoff/cloncurry_sova_150.toml``) lists them under ``[[rebuilt]]``. The
 GDS, both netlists, the SPEF of each corner, the SDC of each mode and the
-typical models are built, never committed. The committed files are byte for
-byte those that run 23 built.
+typical models are built, never committed. The committed files were built by
+run 23, and sign-off's rebuilt check found run 26's equal to them.
 
-The views' check passed all of its 122 items on run 23's views, with no
-difference above 1 ps between a model and the flat block. Its budget items
-in that run were held to limits computed at 40 ns instead of 6.66 ns, so
-the budgets at 6.66 ns were compared by hand (section 11.4). Note that the
+The views' check passed on run 26's views, with no difference above 1 ps
+between a model and the flat block, and held the port budgets at 6.66 ns
+(section 11.4). Note that the
 models of ``views/2.0/`` are written from the grade's own database, so the
 chip must take the models of the release whose GDS it places.
 
@@ -899,7 +898,7 @@ chip must take the models of the release whose GDS it places.
 
 The clock structure is that of section 5.1, a root buffer at the west pin
 and one trunk for each of eight sink regions. The insertion delays of
-run 23 are given in the following table, in ns from the clock pin. The
+run 26 are given in the following table, in ns from the clock pin. The
 first five rows are the views' check, with a sharp edge at the pin. The
 last two rows are with the SDC's ``sg13g2_buf_4`` at the pin, from the ECO
 stage's clock report, and equal the means that sign-off's clock check
@@ -945,7 +944,7 @@ section 5.1.
 Every budget counts from the mean register arrival (section 5.3). At
 6.66 ns with 0.2 ns of uncertainty, the samples and early decisions leave
 6.66 - 4.33 - 0.2 = 2.13 ns inside the block, and the decoded output
-6.66 - 3.2 - 0.2 = 3.26 ns. The block's share from run 23's models,
+6.66 - 3.2 - 0.2 = 3.26 ns. The block's share from run 26's models,
 counted from the flat block's mean register arrival, is given in the
 following table in ns.
 
@@ -967,11 +966,10 @@ input's hold value less the mean arrival stays below -0.05 ns, at
 
 The models carry only the latest clock-to-output of each pin, so the
 chip's hold check at the receiving registers must use the earliest figures
-of the following table, from run 23's flat timing (``check_views_flat.json``)
+of the following table, from run 26's flat timing (``check_views_flat.json``)
 at each corner. Each is the least over the group's pins, in ns from the
 clock pin with a sharp edge, and in brackets less the mean register
-arrival. The check's own report names, for each group, the latest of the
-pins' earliest figures, so those lines must not be used for hold.
+arrival. The views' check reports the same figures for each group.
 
 ==================  ==============================  ==============  ==============
 Outputs             Earliest pin                    Slow            Fast
@@ -1018,7 +1016,7 @@ The ``acs_loop`` group kept +0.319 ns at slow. Release 1.1 had +0.123 ns,
 11.6 Power and drop
 -------------------
 
-Sign-off's power check of run 23 ran on the testbench's workload run with
+Sign-off's power check of run 26 ran on the testbench's workload run with
 ``core_clk`` at 6.66 ns and ``ring_clk`` at 40 ns, in function mode at the
 typical corner, with activity annotated on every one of 88,415 pins. Its
 figures are given in the following table. Glitch power is not included, as
@@ -1046,7 +1044,7 @@ are those of release 1.1, 368 on ``VDD`` and 395 on ``VSS``. The chip's
 obligation is therefore that of section 10.4: TopMetal2 straps east to
 west over the whole block, 12 um wide, alternating every 37.8 um, with an
 array of 1 x 6 TopVia2 cuts at every crossing of a strap of the same net.
-Sign-off holds each feed point ideal. The static drop that run 23's
+Sign-off holds each feed point ideal. The static drop that run 26's
 sign-off found on each rail is given in the following table.
 
 =========  ========  ==========  =========================================
@@ -1067,10 +1065,10 @@ crossing, estimated from section 10.5 scaled by the power.
 11.7 Scan
 ---------
 
-The chains are built as in section 7, and run 23's placement gave them the
+The chains are built as in section 7, and run 26's placement gave them the
 lengths listed in the following table, those of release 1.1. Ten
 flip-flops, the first stages of the synchronizers, are not scanned. The
-scan shift simulation (``scripts/scan_shift_sim.py``) of run 23's final
+scan shift simulation (``scripts/scan_shift_sim.py``) of run 26's final
 netlist flushed each chain.
 
 =========  ============  ============
@@ -1082,7 +1080,7 @@ Chains     Clock         Flip-flops
 =========  ============  ============
 
 The shift mode is unchanged, with both clocks at 40 ns. The timing of
-``scan_en`` from run 23's flat block, with the case analysis lifted, is
+``scan_en`` from run 26's flat block, with the case analysis lifted, is
 given in the following table in ns, as in section 7.
 
 ================  ========  ========  ========  ========

@@ -95,6 +95,11 @@ Run   Stage and change             Parasitics     WNS ns    TNS ns    Hold ns   
 25    ECO round 3                  extracted      -0.609    -5.23     0.051     n/a       0      n/a        25
 25    ECO round 4                  extracted      -0.245    -4.30     0.051     n/a       0      n/a        25
 25    ECO round 5, not converged   extracted      -0.414    -8.71     0.051     n/a       0      n/a        25
+26    release 1.0, clean checkout  sign-off       0.107     0.00      0.058     0         0      444,974    26
+26    release 1.1 ECO              sign-off       0.123     0.00      0.058     n/a       0      446,455    26
+26    release 2.0, routed          extracted      -0.214    -0.60     0.032     0         0      n/a        26
+26    release 2.0, ECO, final      extracted      0.064     0.00      0.051     0         0      n/a        26
+26    release 2.0, SIGNOFF PASS    sign-off       0.064     0.00      0.051     0         0      449,060    26
 ====  ===========================  =============  ========  ========  ========  ========  =====  =========  ==========
 
 Records:
@@ -127,13 +132,15 @@ Records:
   configuration on run 20's build at commit 009eaaa, SIGNOFF PASS.
 * ``23_grade_first_run.rst``: runs 22 and 23, the first layouts of the
   150 MHz grade, the standard-cell Liberty that the flow now shares with
-  sign-off, the family differences that set the grade's margins and a
+  sign-off, the family differences that were measured as margins, and a
   sign-off trial, with the picture of the layout (``grade_route_23.png``).
 * ``24_grade_rtl_patch.rst``: run 24, the grade with an RTL patch and run
   17's margins at global route, and why the patch was not adopted.
 * ``25_grade_family_margins.rst``: run 25, the grade with run 23's family
   differences as margins at global route, its met routed database and the
   ECO stage that did not converge, with its cause.
+* ``26_release_2_0.rst``: run 26, the three releases built and signed off
+  from one clean checkout, SIGNOFF PASS for each.
 * ``11_clean_signoff.rst``: ``make signoff`` from a clean checkout with the
   fitted parasitics; setup, hold and clock-pin slew met.
 

@@ -15,6 +15,22 @@ cloncurry_sova,setup_slack_ns,0.107458
 cloncurry_sova,synth_cells,21329
 cloncurry_sova,timed_endpoints,16694
 cloncurry_sova,wire_length_um,1.79113e+06
+cloncurry_sova_150,bench_cycles,13276
+cloncurry_sova_150,bench_early_latency_cycles,10
+cloncurry_sova_150,bench_throughput_mbps,300.3
+cloncurry_sova_150,cell_area_um2,449060
+cloncurry_sova_150,core_area_um2,2.11396e+06
+cloncurry_sova_150,die_area_um2,2.17826e+06
+cloncurry_sova_150,excepted_endpoints,1960
+cloncurry_sova_150,exceptions,16
+cloncurry_sova_150,hold_slack_ns,0.050922
+cloncurry_sova_150,max_delays_ns,36.66
+cloncurry_sova_150,period_ns,6.66
+cloncurry_sova_150,power_mw,75.7215
+cloncurry_sova_150,setup_slack_ns,0.063554
+cloncurry_sova_150,synth_cells,21478
+cloncurry_sova_150,timed_endpoints,16773
+cloncurry_sova_150,wire_length_um,1.8662e+06
 cloncurry_sova_erasure,bench_cycles,13229
 cloncurry_sova_erasure,bench_early_latency_cycles,10
 cloncurry_sova_erasure,bench_throughput_mbps,280.1
