@@ -1090,8 +1090,11 @@ within one point, in that die's core of 1,726.08 x 1,224.72 um
 floorplan must therefore lie between about 347,600 and 389,900 um2. The
 grade's first synthesis gave 370,292 um2 (53.1%).
 
-Macro and pin placement are release 1.0's (section 12) unless the grade's
-first run shows a reason to change them.
+Macro and pin placement are release 1.0's (section 12). The grade's runs
+gave no reason to change them: the families that lose most between global
+route and routing (the branch metrics, bank control, the reorder read)
+are repaired by driver sizing and the ECO stage, and the abstract stays
+byte-equal to release 1.0's, so the chip keeps its pin map.
 
 15.7 Latencies
 --------------

@@ -71,8 +71,10 @@ passed; not applicable: levels, faults, record`. Release 2.0's
 passed; not applicable: frozen, levels, faults, record`. `scripts/check_targets.py`,
 `scripts/scan_shift_sim.py` and `scripts/four_state_sim.py` passed on each.
 The release check of release 2.0, `signoff run
-signoff/cloncurry_sova_150.toml --release` on run 26's build, is run 27,
-which follows this commit. `tb/pending`, the one open list that sign-off reads
+signoff/cloncurry_sova_150.toml --release` on run 26's build at commit
+62b1d79, ended `SIGNOFF PASS cloncurry_sova_150: 31 passed; not applicable:
+frozen, levels, faults` (run 27), with the committed views equal to the
+rebuilt ones and the figures equal to the record. `tb/pending`, the one open list that sign-off reads
 while `tb/` is locked, is empty.
 
 Known weaknesses, none of them a sign-off miss:
@@ -192,8 +194,8 @@ flow's correlation with sign-off, the per-family global-route differences
 and the derived clock targets; the integration notes' section 11 gives
 the chip team the figures.
 
-Run 26 signed release 2.0 off from the same clean checkout as releases 1.0
-and 1.1, and run 27 is its release check.
+Release 2.0 is commit 62b1d79. Run 26 signed it off from the same clean
+checkout as releases 1.0 and 1.1, and run 27 is its release check.
 
 It is built by
 
