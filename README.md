@@ -11,7 +11,7 @@ macros. Releases 1.0 and 1.1 run at 140 MHz (280 Mbit/s); release 2.0 is
 release 1.1's function closed at 150 MHz (300 Mbit/s) in the same outline
 and on the same pin edges.
 
-![Release 2.0 layout, run 26](runs/grade_route_23.png)
+![Release 2.0 layout, run 23, which run 26 rebuilt equal](runs/grade_route_23.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (the 150 MHz grade in its
 section 15), the ports and registers are in
@@ -65,17 +65,19 @@ All three releases are signed off from one clean checkout placed beside
 the locked limits (run 26, commit ebd405f). Release 1.0's `make signoff`
 ended `SIGNOFF PASS cloncurry_sova: 30 passed; not applicable: frozen,
 levels, faults, record`, with its figures equal to the record of run 17.
-Release 1.1's `make eco-signoff` ended `SIGNOFF PASS cloncurry_sova_erasure: 31
-passed; not applicable: levels, faults, record`. Release 2.0's
-`make grade-signoff` ended `SIGNOFF PASS cloncurry_sova_150: 30
-passed; not applicable: frozen, levels, faults, record`. `scripts/check_targets.py`,
-`scripts/scan_shift_sim.py` and `scripts/four_state_sim.py` passed on each.
+Release 1.1's `make eco-signoff` ended `SIGNOFF PASS
+cloncurry_sova_erasure: 31 passed; not applicable: levels, faults, record`.
+Release 2.0's `make grade-signoff` ended `SIGNOFF PASS cloncurry_sova_150:
+30 passed; not applicable: frozen, levels, faults, record`.
+`scripts/check_targets.py`, `scripts/scan_shift_sim.py` and
+`scripts/four_state_sim.py` passed on each.
 The release check of release 2.0, `signoff run
 signoff/cloncurry_sova_150.toml --release` on run 26's build at commit
 62b1d79, ended `SIGNOFF PASS cloncurry_sova_150: 31 passed; not applicable:
 frozen, levels, faults` (run 27), with the committed views equal to the
-rebuilt ones and the figures equal to the record. `tb/pending`, the one open list that sign-off reads
-while `tb/` is locked, is empty.
+rebuilt ones and the figures equal to the record. Releases 1.0 and 1.1
+passed again at that commit. `tb/pending`, the one open list that
+sign-off reads while `tb/` is locked, is empty.
 
 Known weaknesses, none of them a sign-off miss:
 
