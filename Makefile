@@ -102,27 +102,29 @@ gds: eco
 VIEWS        := $(BUILD)/views
 VIEW_MODES   := func shift
 VIEW_CORNERS := slow typ fast
+VIEW_ANTENNA ?= 0
+VIEW_CHECK   := $(if $(filter 1,$(VIEW_ANTENNA)),--antenna)
 VIEW_FILES   := $(VIEWS)/cloncurry_sova.lef $(VIEWS)/cloncurry_sova.v $(VIEWS)/cloncurry_sova_pg.v \
                 $(VIEWS)/cloncurry_sova.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/cloncurry_sova_$(corner).spef) \
                 $(foreach mode,$(VIEW_MODES),$(VIEWS)/cloncurry_sova_$(mode).sdc \
                   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/cloncurry_sova_$(mode)_$(corner).lib))
 views: gds
 	$(STAGE) views --build $(BUILD) \
-	  --inputs $(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl $(FLOW_COMMON) $(SDC) \
+	  --inputs $(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl flow/abstract_antenna.py $(FLOW_COMMON) $(SDC) \
 	    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/eco_out_$(corner).spef) \
 	  --outputs $(VIEW_FILES) \
 	  -- bash -ec 'mkdir -p $(VIEWS); \
 	    for corner in $(VIEW_CORNERS); do cp $(BUILD)/eco_out_$$corner.spef $(VIEWS)/cloncurry_sova_$$corner.spef; done; \
 	    cp $(BUILD)/final.gds $(VIEWS)/cloncurry_sova.gds; \
-	    for view in abstract netlist; do VIEW=$$view $(OPENROAD) flow/views.tcl; done; \
+	    for view in abstract netlist; do VIEW=$$view VIEW_ANTENNA=$(VIEW_ANTENNA) $(OPENROAD) flow/views.tcl; done; \
 	    for mode in $(VIEW_MODES); do \
 	      FLOW_MODE=$$mode VIEW=constraints $(OPENROAD) flow/views.tcl; \
 	      for corner in $(VIEW_CORNERS); do FLOW_MODE=$$mode VIEW=$$corner $(OPENROAD) flow/views.tcl; done; \
 	    done'
 	$(STAGE) views-check --build $(BUILD) \
-	  --inputs $(VIEW_FILES) $(BUILD)/final.odb scripts/check_views.py scripts/check_floorplan.py $(FLOW_COMMON) $(SDC) \
+	  --inputs $(VIEW_FILES) $(BUILD)/final.odb $(BUILD)/final.def scripts/check_views.py scripts/check_floorplan.py $(FLOW_COMMON) $(SDC) \
 	  --outputs $(VIEWS)/check_views_flat.json \
-	  -- $(PYTHON) scripts/check_views.py --build $(BUILD)
+	  -- $(PYTHON) scripts/check_views.py --build $(BUILD) $(VIEW_CHECK)
 	@grep -E "^(FAIL|check_views)" $(BUILD)/views-check.log
 
 # Each perturbed copy of a view must make the views' check fail with its own
@@ -130,7 +132,7 @@ views: gds
 # leave the database and the parasitics as they are.
 .PHONY: test-views-check
 test-views-check: views
-	@for fault in pin_layer setup_value fast_as_slow; do \
+	@for fault in pin_layer antenna setup_value fast_as_slow; do \
 	   copy=$(BUILD)/faults/views_$$fault; \
 	   rm -rf $$copy; mkdir -p $$copy; \
 	   cp $(VIEWS)/cloncurry_sova.lef $(VIEWS)/cloncurry_sova_*.lib $$copy/; \
@@ -138,6 +140,9 @@ test-views-check: views
 	     pin_layer) \
 	       file=cloncurry_sova.lef; expected="^FAIL lef-layers .*sample_sync"; \
 	       sed -i '/PIN sample_sync$$/,/END sample_sync$$/s/LAYER Metal3 ;/LAYER Metal2 ;/' $$copy/$$file ;; \
+	     antenna) \
+	       file=cloncurry_sova.lef; expected="^FAIL lef-antenna .*sample_sync"; \
+	       sed -i '/PIN sample_sync$$/,/END sample_sync$$/{/ANTENNAGATEAREA/d;s/USE SIGNAL ;/&\n    ANTENNAGATEAREA 9.9 LAYER Metal3 ;/}' $$copy/$$file ;; \
 	     setup_value) \
 	       file=cloncurry_sova_func_slow.lib; expected="^FAIL timing .*func slow samples setup"; \
 	       sed -i '/pin("sample_sync")/,/^    }/{/setup_rising/,/}/s/values("[^"]*")/values("1.50000")/}' $$copy/$$file ;; \
@@ -146,7 +151,7 @@ test-views-check: views
 	       sed 's/cloncurry_sova_func_slow/cloncurry_sova_func_fast/' $(VIEWS)/cloncurry_sova_func_slow.lib > $$copy/$$file ;; \
 	   esac; \
 	   if cmp -s $$copy/$$file $(VIEWS)/$$file; then echo "FAULT NOT PLANTED: $$fault" >&2; exit 1; fi; \
-	   if $(PYTHON) scripts/check_views.py --build $(BUILD) --views $$copy --flat $(VIEWS)/check_views_flat.json \
+	   if $(PYTHON) scripts/check_views.py --build $(BUILD) $(VIEW_CHECK) --views $$copy --flat $(VIEWS)/check_views_flat.json \
 	        > $$copy/check.log 2>&1; then echo "FAULT MISSED: $$fault" >&2; exit 1; fi; \
 	   if ! grep -qE "$$expected" $$copy/check.log; then echo "FAULT MISREPORTED: $$fault (wanted: $$expected)" >&2; exit 1; fi; \
 	   echo "fault caught: $$fault"; \
@@ -154,7 +159,7 @@ test-views-check: views
 	@copy=$(BUILD)/faults/views_budget; rm -rf $$copy; mkdir -p $$copy; \
 	 { cat $(FLOW_SETTINGS); echo 'set port_budget_ns [expr {$$core_period_ns - 0.5}]'; } > $$copy/settings.tcl; \
 	 cp -r $(VIEWS) $$copy/views; \
-	 if $(PYTHON) scripts/check_views.py --build $(BUILD) --settings $$copy/settings.tcl --views $$copy/views \
+	 if $(PYTHON) scripts/check_views.py --build $(BUILD) $(VIEW_CHECK) --settings $$copy/settings.tcl --views $$copy/views \
 	      > $$copy/check.log 2>&1; then echo "FAULT MISSED: budget" >&2; exit 1; fi; \
 	 if ! grep -qE "^FAIL budget .*func slow samples setup" $$copy/check.log; then \
 	   echo "FAULT MISREPORTED: budget" >&2; exit 1; fi; \

@@ -87,10 +87,19 @@ if {$view eq "abstract"} {
   set channel [open $lef w]
   puts -nonewline $channel $text
   close $channel
-  write_header $lef {
+  set header {
     "# cloncurry_sova abstract, written by flow/views.tcl from the routed database"
     "# (write_abstract_lef, TopMetal1 obstruction cut back to the supply straps)"
   }
+
+  # Antenna areas, which releases 1.0 and 1.1 were handed off without
+  if {[info exists ::env(VIEW_ANTENNA)] && $::env(VIEW_ANTENNA)} {
+    set ::env(ANTENNA_ODB) $build/final.odb
+    set ::env(ANTENNA_LEF) $lef
+    exec [info nameofexecutable] -python -no_init flow/abstract_antenna.py >@ stdout 2>@ stderr
+    lappend header "# (pin antenna areas from flow/abstract_antenna.py)"
+  }
+  write_header $lef $header
   puts "Views: $lef, [llength $obstruction] $top_strap_layer obstruction rectangles"
   exit
 }

@@ -9,7 +9,7 @@ GRADE_PATCHES := eco/erasure.patch
 GRADE_PERIOD  := 6.66
 GRADE_SIGNOFF := signoff/cloncurry_sova_150.toml
 GRADE_VARS    := BUILD=$(GRADE_BUILD) DFT_BUILD=$(GRADE_BUILD)/dft DESIGN_JSON=$(GRADE_SOURCE)/design.json \
-                 FLOW_SETTINGS=flow/settings_150.tcl SIGNOFF=$(GRADE_SIGNOFF)
+                 FLOW_SETTINGS=flow/settings_150.tcl SIGNOFF=$(GRADE_SIGNOFF) VIEW_ANTENNA=1
 
 .PHONY: grade-source grade-test grade-test-units grade-four-state grade-signoff grade-ci grade-power-sources
 
@@ -24,8 +24,8 @@ grade-source:
 
 # ---------------------------------------------------------------- Stages ------
 # Release 1.0's stages and checks on the grade's sources, settings and build
-GRADE_STAGES := synth floorplan place image cts groute route eco clock-image gds views check-targets \
-                scan-sim check-place early check-floorplan scan-sim-placed
+GRADE_STAGES := synth floorplan place image cts groute route eco clock-image gds views test-views-check \
+                check-targets scan-sim check-place early check-floorplan scan-sim-placed
 .PHONY: $(addprefix grade-,$(GRADE_STAGES))
 $(addprefix grade-,$(GRADE_STAGES)): grade-%: grade-source
 	$(MAKE) $* $(GRADE_VARS)

@@ -118,13 +118,16 @@ def read_lef(path):
         elif state == "macro" and key in ("ORIGIN", "SYMMETRY") and statement:
             pass
         elif state == "macro" and key == "PIN" and len(words) == 2:
-            pin = lef["pins"].setdefault(words[1], {"direction": None, "use": None, "shapes": []})
+            pin = lef["pins"].setdefault(words[1], {"direction": None, "use": None, "shapes": [], "antenna": {}})
             stack.append("pin")
         elif state == "macro" and key == "OBS" and len(words) == 1:
             stack.append("obs")
             layer = None
         elif state == "pin" and key in ("DIRECTION", "USE") and statement and len(words) == 3:
             pin[key.lower()] = words[1]
+        elif (state == "pin" and key in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and statement
+              and len(words) == 5 and words[2] == "LAYER" and key not in pin["antenna"]):
+            pin["antenna"][key] = (number_at(1), words[3])
         elif state == "pin" and key == "PORT" and len(words) == 1:
             stack.append("port")
             layer = None
@@ -300,6 +303,12 @@ foreach bterm [$block getBTerms] {
       puts "SHAPE [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
     }
   }
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
+  puts "PORTNET [$bterm getName] [$net getName]"
+  foreach iterm [$net getITerms] {
+    puts "CELLPIN [$bterm getName] [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]"
+  }
 }
 puts "END"
 """
@@ -420,9 +429,13 @@ def read_database(odb):
             design["die"] = tuple(int(value) for value in words[1:5])
             design["units"] = int(words[5])
         elif words[:1] == ["PIN"]:
-            design["pins"][words[1]] = {"direction": words[2], "use": words[3], "shapes": []}
+            design["pins"][words[1]] = {"direction": words[2], "use": words[3], "shapes": [], "cell_pins": []}
         elif words[:1] == ["SHAPE"]:
             design["pins"][words[1]]["shapes"].append((words[2], *(int(value) for value in words[3:7])))
+        elif words[:1] == ["PORTNET"]:
+            design["pins"][words[1]]["net"] = words[2]
+        elif words[:1] == ["CELLPIN"]:
+            design["pins"][words[1]]["cell_pins"].append((words[2], words[3]))
     if "die" not in design or not design["pins"]:
         raise Failure(f"the database session gave no die or no pins for {odb}")
     return design
@@ -614,6 +627,120 @@ def check_lef(report, lef, design):
     report.check("lef-straps-open", not overlaps, f"{overlaps} {SUPPLY_LAYER} obstructions over the supply straps")
 
 
+# ---------------------------------------------------------------- Antennas ----
+def read_cell_antennas(paths):
+    """Gate and diffusion area of every cell pin, in um2, from the cells' LEF."""
+    areas = {}
+    for path in paths:
+        if not os.path.isfile(path):
+            raise Failure(f"{path} is missing")
+        with open(path) as handle:
+            text = handle.read()
+        for macro in re.finditer(r"^MACRO (\S+)\n(.*?)^END \1\s*$", text, re.S | re.M):
+            for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\s*$", macro.group(2), re.S | re.M):
+                body = pin.group(2)
+                areas[(macro.group(1), pin.group(1))] = (
+                    sum(float(value) for value in re.findall(r"ANTENNAGATEAREA ([\d.]+)", body)),
+                    sum(float(value) for value in re.findall(r"ANTENNADIFFAREA ([\d.]+)", body)))
+    if not areas:
+        raise Failure(f"no cell pins in {', '.join(paths)}")
+    return areas
+
+
+def read_routing_layers(tech_lef):
+    """Routing layers bottom up, and the layers of every fixed via."""
+    with open(tech_lef) as handle:
+        text = handle.read()
+    routing = [name for name, body in re.findall(r"^LAYER (\S+)\n(.*?)^END \1\s*$", text, re.S | re.M)
+               if re.search(r"TYPE\s+ROUTING", body)]
+    vias = {name: set(re.findall(r"LAYER (\S+)", body)) & set(routing)
+            for name, body in re.findall(r"^VIA\s+(\S+).*?\n(.*?)^\s*END \1\s*$", text, re.S | re.M | re.I)}
+    if not routing or not vias:
+        raise Failure(f"{tech_lef}: no routing layers or no vias")
+    return routing, vias
+
+
+def read_port_wiring(path, nets, routing, vias):
+    """Routing layers that each named net's wire uses, from the DEF."""
+    if not os.path.isfile(path):
+        raise Failure(f"{path} is missing")
+    with open(path) as handle:
+        text = handle.read()
+    section = re.search(r"^VIAS \d+ ;\n(.*?)^END VIAS", text, re.S | re.M)
+    vias = dict(vias)
+    for name, body in re.findall(r"^\s*- (\S+)(.*?);\s*$", section.group(1) if section else "", re.M):
+        vias[name] = set(body.split()) & set(routing)
+    section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        raise Failure(f"{path} has no NETS section")
+    layers = {}
+    for name, body in re.findall(r"^    - (\S+)(.*?);\s*$", section.group(1), re.S | re.M):
+        name = name.replace("\\", "")
+        if name not in nets:
+            continue
+        used = set()
+        for statement in re.findall(r"(?:ROUTED|NEW) (\S+)([^\n]*)", body):
+            used.add(statement[0])
+            for word in statement[1].split():
+                if word in vias:
+                    used |= vias[word]
+                elif re.match(r"^[A-Za-z]\w*$", word) and word not in ("DO", "BY", "STEP", "MASK", "RECT", "VIRTUAL"):
+                    raise Failure(f"{path}: net {name} uses {word}, which is no known via")
+        unknown = used - set(routing)
+        if unknown:
+            raise Failure(f"{path}: net {name} on {sorted(unknown)}, which are no routing layers")
+        layers[name] = used
+    missing = sorted(set(nets) - set(layers))
+    if missing:
+        raise Failure(f"{path}: no wiring for {missing[:5]}")
+    return layers
+
+
+def check_antenna(report, lef, design, settings, definition, wanted):
+    written = sorted(name for name, pin in lef["pins"].items() if pin["antenna"])
+    if not wanted:
+        report.check("lef-antenna", not written, "no antenna areas on the pins, as this release was handed off"
+                     if not written else f"antenna areas on {written[:5]}, which this release does not carry")
+        return
+    masters = settings["macro_masters"].split()
+    cells = read_cell_antennas([settings["cell_lef"]] +
+                               [os.path.join(settings["kit_root"], "sg13g2_sram", "lef", f"{master}.lef") for master in masters])
+    routing, vias = read_routing_layers(settings["tech_lef"])
+    signals = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    unconnected = sorted(name for name, pin in signals.items() if "net" not in pin)
+    if unconnected:
+        raise Failure(f"signal pins without a net: {unconnected[:5]}")
+    wiring = read_port_wiring(definition, {pin["net"] for pin in signals.values()}, routing, vias)
+
+    wrong, longest = [], []
+    for name, pin in sorted(signals.items()):
+        unknown = [cell_pin for cell_pin in pin["cell_pins"] if cell_pin not in cells]
+        if unknown:
+            wrong.append(f"{name}: cell pins {unknown[:3]} are in no cell LEF")
+            continue
+        pin_layers = {shape[0] for shape in pin["shapes"]}
+        if len(pin_layers) != 1:
+            wrong.append(f"{name} lies on {sorted(pin_layers)}")
+            continue
+        pin_layer = pin_layers.pop()
+        top_layer = max(wiring[pin["net"]] | {pin_layer}, key=routing.index)
+        expected = {"ANTENNAGATEAREA": (sum(cells[cell_pin][0] for cell_pin in pin["cell_pins"]), pin_layer),
+                    "ANTENNADIFFAREA": (sum(cells[cell_pin][1] for cell_pin in pin["cell_pins"]), top_layer)}
+        found = lef["pins"].get(name, {}).get("antenna", {})
+        for key, (area, layer) in expected.items():
+            if area == 0 and key in found:
+                wrong.append(f"{name} {key} {found[key][0]} where the net has none")
+            elif area > 0 and (key not in found or abs(found[key][0] - area) > 1e-4 or found[key][1] != layer):
+                wrong.append(f"{name} {key} {found.get(key, ('none', ''))} against {area:.4f} on {layer}")
+        if not found:
+            wrong.append(f"{name} has no antenna area")
+        if top_layer != pin_layer:
+            longest.append(f"{name} ({top_layer})")
+    report.check("lef-antenna", not wrong, f"gate and diffusion areas of {len(signals)} signal pins as the cells on their nets give"
+                 if not wrong else "; ".join(wrong[:5]))
+    report.note("lef-antenna", f"{len(longest)} pins whose wire inside the block rises above the pin layer: {', '.join(longest)}")
+
+
 def check_models(report, views, design, figures, tolerance, core_period, budget):
     budgets = [("samples", "setup", budget), ("early decisions", "clock-to-output", budget),
                ("decoded output", "clock-to-output", DECODED_BUDGET_NS)]
@@ -712,6 +839,7 @@ def main():
     parser.add_argument("--views", help="views to check; default BUILD/views")
     parser.add_argument("--flat", help="flat figures of an earlier run on the same database and parasitics")
     parser.add_argument("--settings", default=os.environ.get("FLOW_SETTINGS", "flow/settings.tcl"))
+    parser.add_argument("--antenna", action="store_true", help="the abstract carries the pins' antenna areas")
     arguments = parser.parse_args()
     settings = read_settings(arguments.settings)
     period, budget = float(settings["core_period_ns"]), float(settings["port_budget_ns"])
@@ -727,6 +855,7 @@ def main():
             report.check("lef-read", False, str(error))
         else:
             check_lef(report, lef, design)
+            check_antenna(report, lef, design, settings, os.path.join(arguments.build, "final.def"), arguments.antenna)
 
         inputs = [odb] + [os.path.join(arguments.build, "views", f"cloncurry_sova_{corner}.spef") for corner in CORNERS]
         inputs += [os.path.join(ROOT, "constraints", f"cloncurry_sova_{mode}.sdc") for mode in MODES]
