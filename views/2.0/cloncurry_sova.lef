@@ -1,5 +1,6 @@
 # cloncurry_sova abstract, written by flow/views.tcl from the routed database
 # (write_abstract_lef, TopMetal1 obstruction cut back to the supply straps)
+# (pin antenna areas from flow/abstract_antenna.py)
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -14,6 +15,7 @@ MACRO cloncurry_sova
   PIN core_clk
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 1.4508 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 618.98 0.72 619.18 ;
@@ -22,6 +24,7 @@ MACRO cloncurry_sova
   PIN core_rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 621.08 0.72 621.28 ;
@@ -30,6 +33,7 @@ MACRO cloncurry_sova
   PIN decoded_bits[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  1745.52 163.28 1746.24 163.48 ;
@@ -38,6 +42,7 @@ MACRO cloncurry_sova
   PIN decoded_bits[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  1745.52 161.18 1746.24 161.38 ;
@@ -46,6 +51,7 @@ MACRO cloncurry_sova
   PIN decoded_block_corrected
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  1745.52 188.48 1746.24 188.68 ;
@@ -54,6 +60,7 @@ MACRO cloncurry_sova
   PIN decoded_block_failed
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  1745.52 190.58 1746.24 190.78 ;
@@ -62,6 +69,7 @@ MACRO cloncurry_sova
   PIN decoded_block_start
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  1745.52 186.38 1746.24 186.58 ;
@@ -70,6 +78,7 @@ MACRO cloncurry_sova
   PIN decoded_reliability_0[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  1745.52 173.78 1746.24 173.98 ;
@@ -78,6 +87,7 @@ MACRO cloncurry_sova
   PIN decoded_reliability_0[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  1745.52 171.68 1746.24 171.88 ;
@@ -86,6 +96,7 @@ MACRO cloncurry_sova
   PIN decoded_reliability_0[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  1745.52 169.58 1746.24 169.78 ;
@@ -94,6 +105,7 @@ MACRO cloncurry_sova
   PIN decoded_reliability_0[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  1745.52 167.48 1746.24 167.68 ;
@@ -102,6 +114,7 @@ MACRO cloncurry_sova
   PIN decoded_reliability_0[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  1745.52 165.38 1746.24 165.58 ;
@@ -110,6 +123,7 @@ MACRO cloncurry_sova
   PIN decoded_reliability_1[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  1745.52 184.28 1746.24 184.48 ;
@@ -118,6 +132,7 @@ MACRO cloncurry_sova
   PIN decoded_reliability_1[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  1745.52 182.18 1746.24 182.38 ;
@@ -126,6 +141,7 @@ MACRO cloncurry_sova
   PIN decoded_reliability_1[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  1745.52 180.08 1746.24 180.28 ;
@@ -134,6 +150,7 @@ MACRO cloncurry_sova
   PIN decoded_reliability_1[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  1745.52 177.98 1746.24 178.18 ;
@@ -142,6 +159,7 @@ MACRO cloncurry_sova
   PIN decoded_reliability_1[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  1745.52 175.88 1746.24 176.08 ;
@@ -150,6 +168,7 @@ MACRO cloncurry_sova
   PIN decoded_valid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  1745.52 159.08 1746.24 159.28 ;
@@ -158,6 +177,7 @@ MACRO cloncurry_sova
   PIN early_bits[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 660.98 0.72 661.18 ;
@@ -166,6 +186,7 @@ MACRO cloncurry_sova
   PIN early_bits[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 658.88 0.72 659.08 ;
@@ -174,6 +195,7 @@ MACRO cloncurry_sova
   PIN early_valid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 663.08 0.72 663.28 ;
@@ -182,6 +204,7 @@ MACRO cloncurry_sova
   PIN ring_clk
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 2.9016 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  1127.42 1246.68 1127.62 1247.4 ;
@@ -190,6 +213,7 @@ MACRO cloncurry_sova
   PIN ring_in_data[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  1151.42 1246.68 1151.62 1247.4 ;
@@ -198,6 +222,7 @@ MACRO cloncurry_sova
   PIN ring_in_data[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  1149.02 1246.68 1149.22 1247.4 ;
@@ -206,6 +231,7 @@ MACRO cloncurry_sova
   PIN ring_in_data[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  1146.62 1246.68 1146.82 1247.4 ;
@@ -214,6 +240,7 @@ MACRO cloncurry_sova
   PIN ring_in_data[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  1144.22 1246.68 1144.42 1247.4 ;
@@ -222,6 +249,7 @@ MACRO cloncurry_sova
   PIN ring_in_data[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  1141.82 1246.68 1142.02 1247.4 ;
@@ -230,6 +258,7 @@ MACRO cloncurry_sova
   PIN ring_in_data[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  1139.42 1246.68 1139.62 1247.4 ;
@@ -238,6 +267,7 @@ MACRO cloncurry_sova
   PIN ring_in_data[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  1137.02 1246.68 1137.22 1247.4 ;
@@ -246,6 +276,7 @@ MACRO cloncurry_sova
   PIN ring_in_data[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  1134.62 1246.68 1134.82 1247.4 ;
@@ -254,6 +285,7 @@ MACRO cloncurry_sova
   PIN ring_in_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  1132.22 1246.68 1132.42 1247.4 ;
@@ -262,6 +294,7 @@ MACRO cloncurry_sova
   PIN ring_out_data[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  1173.02 1246.68 1173.22 1247.4 ;
@@ -270,6 +303,7 @@ MACRO cloncurry_sova
   PIN ring_out_data[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  1170.62 1246.68 1170.82 1247.4 ;
@@ -278,6 +312,7 @@ MACRO cloncurry_sova
   PIN ring_out_data[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  1168.22 1246.68 1168.42 1247.4 ;
@@ -286,6 +321,7 @@ MACRO cloncurry_sova
   PIN ring_out_data[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  1165.82 1246.68 1166.02 1247.4 ;
@@ -294,6 +330,7 @@ MACRO cloncurry_sova
   PIN ring_out_data[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  1163.42 1246.68 1163.62 1247.4 ;
@@ -302,6 +339,7 @@ MACRO cloncurry_sova
   PIN ring_out_data[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  1161.02 1246.68 1161.22 1247.4 ;
@@ -310,6 +348,7 @@ MACRO cloncurry_sova
   PIN ring_out_data[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  1158.62 1246.68 1158.82 1247.4 ;
@@ -318,6 +357,7 @@ MACRO cloncurry_sova
   PIN ring_out_data[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  1156.22 1246.68 1156.42 1247.4 ;
@@ -326,6 +366,7 @@ MACRO cloncurry_sova
   PIN ring_out_valid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  1153.82 1246.68 1154.02 1247.4 ;
@@ -334,6 +375,7 @@ MACRO cloncurry_sova
   PIN ring_rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  1129.82 1246.68 1130.02 1247.4 ;
@@ -342,6 +384,7 @@ MACRO cloncurry_sova
   PIN sample_0[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 637.88 0.72 638.08 ;
@@ -350,6 +393,7 @@ MACRO cloncurry_sova
   PIN sample_0[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 635.78 0.72 635.98 ;
@@ -358,6 +402,7 @@ MACRO cloncurry_sova
   PIN sample_0[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 633.68 0.72 633.88 ;
@@ -366,6 +411,7 @@ MACRO cloncurry_sova
   PIN sample_0[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 631.58 0.72 631.78 ;
@@ -374,6 +420,7 @@ MACRO cloncurry_sova
   PIN sample_0[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 629.48 0.72 629.68 ;
@@ -382,6 +429,7 @@ MACRO cloncurry_sova
   PIN sample_0[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 627.38 0.72 627.58 ;
@@ -390,6 +438,7 @@ MACRO cloncurry_sova
   PIN sample_0[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 625.28 0.72 625.48 ;
@@ -398,6 +447,7 @@ MACRO cloncurry_sova
   PIN sample_0[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 623.18 0.72 623.38 ;
@@ -406,6 +456,7 @@ MACRO cloncurry_sova
   PIN sample_1[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 654.68 0.72 654.88 ;
@@ -414,6 +465,7 @@ MACRO cloncurry_sova
   PIN sample_1[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 652.58 0.72 652.78 ;
@@ -422,6 +474,7 @@ MACRO cloncurry_sova
   PIN sample_1[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 650.48 0.72 650.68 ;
@@ -430,6 +483,7 @@ MACRO cloncurry_sova
   PIN sample_1[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 648.38 0.72 648.58 ;
@@ -438,6 +492,7 @@ MACRO cloncurry_sova
   PIN sample_1[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 646.28 0.72 646.48 ;
@@ -446,6 +501,7 @@ MACRO cloncurry_sova
   PIN sample_1[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 644.18 0.72 644.38 ;
@@ -454,6 +510,7 @@ MACRO cloncurry_sova
   PIN sample_1[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 642.08 0.72 642.28 ;
@@ -462,6 +519,7 @@ MACRO cloncurry_sova
   PIN sample_1[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 639.98 0.72 640.18 ;
@@ -470,6 +528,7 @@ MACRO cloncurry_sova
   PIN sample_sync
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 656.78 0.72 656.98 ;
@@ -478,6 +537,7 @@ MACRO cloncurry_sova
   PIN scan_en
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  203.42 0 203.62 0.72 ;
@@ -486,6 +546,7 @@ MACRO cloncurry_sova
   PIN scan_in[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  208.22 0 208.42 0.72 ;
@@ -494,6 +555,7 @@ MACRO cloncurry_sova
   PIN scan_in[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  210.62 0 210.82 0.72 ;
@@ -502,6 +564,7 @@ MACRO cloncurry_sova
   PIN scan_in[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  213.02 0 213.22 0.72 ;
@@ -510,6 +573,7 @@ MACRO cloncurry_sova
   PIN scan_in[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  215.42 0 215.62 0.72 ;
@@ -518,6 +582,7 @@ MACRO cloncurry_sova
   PIN scan_in[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  217.82 0 218.02 0.72 ;
@@ -526,6 +591,7 @@ MACRO cloncurry_sova
   PIN scan_in[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  220.22 0 220.42 0.72 ;
@@ -534,6 +600,7 @@ MACRO cloncurry_sova
   PIN scan_in[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  222.62 0 222.82 0.72 ;
@@ -542,6 +609,7 @@ MACRO cloncurry_sova
   PIN scan_in[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  225.02 0 225.22 0.72 ;
@@ -550,6 +618,7 @@ MACRO cloncurry_sova
   PIN scan_out[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  227.42 0 227.62 0.72 ;
@@ -558,6 +627,7 @@ MACRO cloncurry_sova
   PIN scan_out[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  229.82 0 230.02 0.72 ;
@@ -566,6 +636,7 @@ MACRO cloncurry_sova
   PIN scan_out[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  232.22 0 232.42 0.72 ;
@@ -574,6 +645,7 @@ MACRO cloncurry_sova
   PIN scan_out[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  234.62 0 234.82 0.72 ;
@@ -582,6 +654,7 @@ MACRO cloncurry_sova
   PIN scan_out[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  237.02 0 237.22 0.72 ;
@@ -590,6 +663,7 @@ MACRO cloncurry_sova
   PIN scan_out[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  239.42 0 239.62 0.72 ;
@@ -598,6 +672,7 @@ MACRO cloncurry_sova
   PIN scan_out[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  241.82 0 242.02 0.72 ;
@@ -606,6 +681,7 @@ MACRO cloncurry_sova
   PIN scan_out[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  244.22 0 244.42 0.72 ;
@@ -614,6 +690,8 @@ MACRO cloncurry_sova
   PIN test_mode
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.7254 LAYER Metal2 ;
+    ANTENNADIFFAREA 18.1386 LAYER Metal5 ;
     PORT
       LAYER Metal2 ;
         RECT  205.82 0 206.02 0.72 ;
