@@ -167,6 +167,9 @@ following:
   specification gives it), supply pins on TopMetal1 alone, obstructions
   that with the pins cover the die on Metal1 to Metal5 and TopMetal1, no
   obstruction over a strap, and nothing on TopMetal2
+* the pins' antenna areas where the release gives them (section 11.2),
+  summed again from the cells' LEF and the routed DEF, and none where it
+  does not
 * every model: read by the check and by OpenSTA, the library name, the
   nominal voltage and temperature of its corner, the database's pins and
   directions, and the supply pins
@@ -188,11 +191,11 @@ decisions, and 3.74 ns for the decoded output. Clocks, resets,
 ``scan_en`` and ``test_mode`` are not compared, and the check says so in
 its report.
 
-``make test-views-check`` plants three faults in copies of the views:
-``sample_sync`` moved from Metal3 to Metal2 in the abstract, its setup
-value raised to 1.5 ns in the ``func`` slow model, and the slow model put
-in the place of the fast one. Each must fail the check with its own
-message.
+``make test-views-check`` plants four faults in copies of the views:
+``sample_sync`` moved from Metal3 to Metal2 in the abstract, a wrong gate
+area of 9.9 um2 on ``sample_sync`` in the abstract, its setup value raised
+to 1.5 ns in the ``func`` slow model, and the slow model put in the place
+of the fast one. Each must fail the check with its own message.
 
 2.6 Release run
 ---------------
@@ -708,6 +711,13 @@ The views have the limits listed in the following table.
    * - Parasitics
      - the SPEF was not compared with sign-off's own extraction
      - section 2.3
+   * - Antenna areas
+     - the abstract gives no antenna areas on the pins, so the chip's
+       antenna check counts no gate behind an input pin. An antenna diode
+       (``sg13g2_antennanp``) beside each of the block's inputs, or a
+       check of the chip's GDS, covers the nets that cross the edge.
+       Release 2.0's abstract gives them (section 11.2).
+     - abstract
 
 10 Release 1.1
 ==============
@@ -884,14 +894,43 @@ with the same files and generators as section 2.1. The abstract and the
 ``views/2.0/``, and the grade's sign-off configuration
 (``signoff/cloncurry_sova_150.toml``) lists them under ``[[rebuilt]]``. The
 GDS, both netlists, the SPEF of each corner, the SDC of each mode and the
-typical models are built, never committed. The committed files were built by
-run 23, and sign-off's rebuilt check found run 26's equal to them.
+typical models are built, never committed. The committed models were built
+by run 23, and sign-off's rebuilt check found run 26's equal to them. The
+committed abstract was written again from run 26's database by run 28, with
+the pins' antenna areas given below, and is otherwise run 23's.
 
 The views' check passed on run 26's views, with no difference above 1 ps
 between a model and the flat block, and held the port budgets at 6.66 ns
 (section 11.4). Note that the
 models of ``views/2.0/`` are written from the grade's own database, so the
 chip must take the models of the release whose GDS it places.
+
+Release 2.0's abstract also gives each signal pin its antenna areas, so
+that the chip's antenna check counts the block's side of every net that
+crosses the edge. ``flow/abstract_antenna.py`` sums them from the cells on
+each pin's net in the routed database, and the views' check sums them again
+from the cells' LEF. The rules are given in the following table.
+
+=====================  =========================================  ==============================
+Statement              Area                                       Layer
+=====================  =========================================  ==============================
+``ANTENNAGATEAREA``    gate area of every cell input on the net   the pin's layer
+``ANTENNADIFFAREA``    diffusion area of the net's driver and     highest layer of the net's
+                       its antenna diodes                         wire inside the block
+=====================  =========================================  ==============================
+
+The gate area is counted from the pin's layer up, which is never later than
+the block's own wire joins the gate. The diffusion is counted only from the
+highest layer of that wire, since the chip's wire cannot reach it earlier.
+On the abstract that run 28 checked, the 40 input pins carry 0.18 to
+0.73 um2 of gate, apart from ``core_clk`` with 1.45 um2 and ``ring_clk``
+with 2.90 um2. The 36
+output pins carry the 0.71 um2 of their output buffer, and ``test_mode``
+carries 18.1 um2 of antenna diodes from Metal5 up. The wires of nine input
+pins rise above their pin's layer inside the block, eight to Metal3 and
+``test_mode`` to Metal5. The block's own metal on each pin's net is not
+given as a partial area. Releases 1.0 and 1.1 were handed off without
+antenna areas (section 9.2).
 
 11.3 Clocks
 -----------

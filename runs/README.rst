@@ -101,6 +101,7 @@ Run   Stage and change             Parasitics     WNS ns    TNS ns    Hold ns   
 26    release 2.0, ECO, final      extracted      0.064     0.00      0.051     0         0      n/a        26
 26    release 2.0, SIGNOFF PASS    sign-off       0.064     0.00      0.051     0         0      449,060    26
 27    release check on run 26      sign-off       0.064     0.00      0.051     n/a       0      449,060    27
+28    release check, antenna LEF   sign-off       0.064     0.00      0.051     n/a       0      449,060    28
 ====  ===========================  =============  ========  ========  ========  ========  =====  =========  ==========
 
 Records:
@@ -144,6 +145,9 @@ Records:
   from one clean checkout, SIGNOFF PASS for each.
 * ``27_release_2_0_check.rst``: ``signoff run --release`` of the grade's
   configuration on run 26's build at commit 62b1d79, SIGNOFF PASS.
+* ``28_release_2_0_antenna.rst``: the grade's abstract with the pins'
+  antenna areas, and the release check again at commit a347e77, SIGNOFF
+  PASS.
 * ``11_clean_signoff.rst``: ``make signoff`` from a clean checkout with the
   fitted parasitics; setup, hold and clock-pin slew met.
 

@@ -76,7 +76,9 @@ signoff/cloncurry_sova_150.toml --release` on run 26's build at commit
 62b1d79, ended `SIGNOFF PASS cloncurry_sova_150: 31 passed; not applicable:
 frozen, levels, faults` (run 27), with the committed views equal to the
 rebuilt ones and the figures equal to the record. Releases 1.0 and 1.1
-passed again at that commit. `tb/pending`, the one open list that
+passed again at that commit. Release 2.0's abstract then gained the pins'
+antenna areas, and the release check ran again on the same build at commit
+a347e77 (run 28), with the result given in the release 2.0 section. `tb/pending`, the one open list that
 sign-off reads while `tb/` is locked, is empty.
 
 Known weaknesses, none of them a sign-off miss:
@@ -112,6 +114,10 @@ Known weaknesses, none of them a sign-off miss:
 - The ECO of release 1.1 moved every boundary between the seven core scan
   chains by one or two flip-flops, because the scan shift simulation plans
   equal chains.
+- The abstracts of releases 1.0 and 1.1 give no antenna areas on their
+  pins, so the chip's antenna check counts no gate behind their inputs
+  (integration notes, section 9.2). Release 2.0's abstract gives the gate
+  and diffusion areas, but not the block's own metal on each pin's net.
 - DRC covers the kit's main rules, not density. The views' SPEF comes from
   the flow's extraction, which equals sign-off's on run 17's layout (same
   rules, via resistance and corner scale), but the grade's SPEF was not
@@ -191,13 +197,20 @@ settings (`flow/settings_150.tcl`: period and budgets, the given die, the
 clock targets, and the standard-cell Liberty that sign-off reads) and its
 own sign-off configuration (`signoff/cloncurry_sova_150.toml`) in
 `build/grade/`. Its abstract and slow and fast models are committed in
-`views/2.0/`. The specification's section 15 gives the timing budget, the
+`views/2.0/`, and the abstract gives each signal pin its gate and diffusion
+antenna areas for the chip's antenna check (integration notes, section
+11.2). The specification's section 15 gives the timing budget, the
 flow's correlation with sign-off, the per-family global-route differences
 and the derived clock targets; the integration notes' section 11 gives
 the chip team the figures.
 
-Release 2.0 is commit 62b1d79. Run 26 signed it off from the same clean
-checkout as releases 1.0 and 1.1, and run 27 is its release check.
+Release 2.0 is commit a347e77. Run 26 signed it off from the same clean
+checkout as releases 1.0 and 1.1, and run 27 was its release check at
+commit 62b1d79. Run 28 then added the pins' antenna areas to the committed
+abstract, and the release check at a347e77 ended `SIGNOFF PASS
+cloncurry_sova_150: 31 passed; not applicable: frozen, levels, faults`,
+with the committed views equal to the rebuilt ones and the figures equal
+to the record.
 
 It is built by
 
@@ -238,8 +251,8 @@ applied, a Liberty timing model for each mode at the slow, typical and fast
 corners (each written in an OpenROAD session of its own), the SPEF of each
 corner and the GDS. `scripts/check_views.py` then holds them to the
 database and to the flat block's timing, and `make test-views-check` plants
-three faults in copies of the views and one in the port budgets, and
-expects each to be caught. The
+four faults in copies of the views and one in the port budgets, and
+expects each to be caught (`make grade-test-views-check` on the grade). The
 abstract and the slow and fast models of the release are committed in
 `views/`, and sign-off compares them with the rebuilt ones.
 
