@@ -78,8 +78,9 @@ frozen, levels, faults` (run 27), with the committed views equal to the
 rebuilt ones and the figures equal to the record. Releases 1.0 and 1.1
 passed again at that commit. Release 2.0's abstract then gained the pins'
 antenna areas, and the release check ran again on the same build at commit
-a347e77 (run 28), with the result given in the release 2.0 section. `tb/pending`, the one open list that
-sign-off reads while `tb/` is locked, is empty.
+a347e77 (run 28), with the result given in the release 2.0 section.
+`tb/pending`, the one open list that sign-off reads while `tb/` is locked,
+is empty.
 
 Known weaknesses, none of them a sign-off miss:
 
