@@ -669,7 +669,8 @@ integration are listed in the following table.
    * - Check
      - Left out
    * - DRC
-     - Density was not checked. The SRAM macros are the kit's black boxes
+     - Density was not checked (release 2.1's densities, measured apart
+       from sign-off, are in section 12.6). The SRAM macros are the kit's black boxes
        and were not checked inside, in DRC and in LVS.
    * - Static drop
      - Both supplies are ideal at the TopMetal1 straps (section 4.2).
@@ -1491,8 +1492,35 @@ Rail       Drop      Of 1.20 V   Worst cell
 The rest of the 3%, 2.89% on ``VDD`` and 2.62% on ``VSS`` (34.6 mV and
 31.4 mV), is left to the chip's grid above the feed points, as in
 section 11.6. The ``VSS`` drop is larger than release 2.0's 2.52 mV, at a
-flip-flop 22 um from release 2.0's worst cell in the same row. Its cause
-was not traced.
+flip-flop 22 um from release 2.0's worst cell in the same row. That row's
+``VSS`` rail, at y = 321.3 um under bank 2's high macro, reaches 0.14 um
+into the macro's halo, so the grid gives it no via stack between x = 168
+and 953 um and it is fed from its ends over 907 um; the worst drops of
+releases 1.0 and 2.0 lie on the same rail. Release 2.1's cells along it
+draw 0.140 mA, against 0.094 mA in release 2.0 (run 36). Away from that
+rail the worst ``VSS`` node reads 1.28 mV.
+
+The block carries no metal or Activ fill. The kit's density deck on release
+2.1's GDS (run 36) gives the densities of the following table over the
+block's area; no maximum is exceeded, and the minimum of 25% in any 800
+by 800 um window gives 45 markers on Metal1 to Metal5. The chip's fill
+must cover the block's area on these layers. The abstract obstructs Metal1
+to TopMetal1 over the whole block, so a fill step that reads the abstract
+instead of the block's GDS leaves the area empty.
+
+===========  ========  ========
+Layer        Density   Minimum
+===========  ========  ========
+Activ        33.26%    35%
+GatPoly      23.87%    15%
+Metal1       26.71%    35%
+Metal2       17.33%    35%
+Metal3       20.96%    35%
+Metal4       19.71%    35%
+Metal5       13.80%    35%
+TopMetal1    9.36%     25%
+TopMetal2    0.00%     25%
+===========  ========  ========
 
 12.7 Scan
 ---------

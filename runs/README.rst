@@ -134,6 +134,8 @@ Records:
   ECO rounds, and the parasitic fit that explained the gap to extraction.
 * ``10_rc_correlation.rst``: trial build with the fitted wire parasitics,
   leaf moves and SRAM re-taps.
+* ``11_clean_signoff.rst``: ``make signoff`` from a clean checkout with the
+  fitted parasitics; setup, hold and clock-pin slew met.
 * ``12_stock_tree_regions.rst``: run 11 rebuilt on a new host, and its
   clock arrivals by sink region at the tree, global route and extraction.
 * ``13_clock_trunk.rst``: runs 13 to 15, the clock trunk laid out from the
@@ -182,8 +184,9 @@ Records:
   chains shortened at the tree stage, to global route.
 * ``35_release_2_1.rst``: the four configurations from one clean checkout,
   release 2.1 signed off.
-* ``11_clean_signoff.rst``: ``make signoff`` from a clean checkout with the
-  fitted parasitics; setup, hold and clock-pin slew met.
+* ``36_density_and_vss_rail.rst``: the kit's density deck on release 2.1's
+  GDS, and the cause of its ``VSS`` drop (a rail under bank 2 without via
+  stacks over 907 um); no new layout.
 
 Pictures: ``place_baseline.png`` (placement before the fences),
 ``place_fenced.png`` (after) and ``route_final.png`` (run 11 after the ECO,

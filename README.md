@@ -49,7 +49,7 @@ signed off all four configurations, with its last code change at commit
 | Clock-pin slew at typical | at most 150 ps | 63.9 ps | 64.0 ps | 48.7 ps | 116.3 ps | sign-off clocks | met |
 | Slew, capacitance and fanout | within Liberty and SDC | 0 pins over | 0 pins over | 0 pins over | 0 pins over | sign-off electrical | met |
 | Antennas | no violation | 0 nets | 0 nets | 0 nets | 0 nets | sign-off antenna | met |
-| DRC, LVS | clean | 0 DRC errors (main rules; density not checked), LVS clean | same | same | same | sign-off drc and lvs | met |
+| DRC, LVS | clean | 0 DRC errors (main rules; density is outside sign-off, see the known weaknesses), LVS clean | same | same | same | sign-off drc and lvs | met |
 | Static IR drop | at most 3% per rail | VDD 0.120%, VSS 0.158%, straps held ideal | VDD 0.122%, VSS 0.158%, fed at the chip's TopVia2 crossings | VDD 0.16% (1.97 mV), VSS 0.21% (2.52 mV), same feed points | VDD 0.11% (1.36 mV), VSS 0.38% (4.62 mV), same feed points | sign-off ir | met |
 | Power, workload run | reported; at most 70.79 mW for 2.1 | 70.70 mW (clock 13.57 mW, SRAMs 28.53 mW) | 70.79 mW (clock 13.60 mW, SRAMs 28.53 mW) | 75.72 mW (clock 14.09 mW, SRAMs 30.52 mW) | 68.17 mW (clock 9.66 mW, SRAMs 30.52 mW, cells 37.65 mW) | sign-off power | reported; 2.1 met |
 | Outline | 1.4:1, 53% start utilization, die 2,178,000 to 2,178,500 um2 | 1,746.24 x 1,247.40 um (2,178,260 um2), 53.0% | unchanged | same die (given), 53.1% | same die (given), 53.5% | sign-off goals, `scripts/check_floorplan.py` | met |
@@ -104,9 +104,7 @@ Known weaknesses, none of them a sign-off miss:
   OpenROAD build (run 29), and the ECO still ends with one fanout-9 net
   where a diode joins a repaired net.
 - Release 2.1's clock-pin slew at typical is 116.3 ps (limit 150 ps,
-  release 2.0 48.7 ps), from the `buf_4` leaves, and its VSS drop rose from
-  2.52 to 4.62 mV with less power; the latter's cause was not traced. The
-  trimming band of its ECO (0.12 ns) and the gates' enable margin (0.8 ns)
+  release 2.0 48.7 ps), from the `buf_4` leaves. The trimming band of its ECO (0.12 ns) and the gates' enable margin (0.8 ns)
   are values taken from runs 33 to 35, not derived.
 - Release 2.1's power is judged on the SRAMs' modelled figure (30.52 mW),
   which weights the clock pin's conditions as if MEN, WEN and REN were
@@ -140,7 +138,19 @@ Known weaknesses, none of them a sign-off miss:
   (integration notes, section 9.2). The abstracts of releases 2.0 and 2.1
   give the gate and diffusion areas, but not the block's own metal on each
   pin's net.
-- DRC covers the kit's main rules, not density. The views' SPEF comes from
+- The worst `VSS` drop of every release lies on one Metal1 rail under bank
+  2's high macro: the rail reaches 0.14 um into the macro's halo, so the
+  grid has no via stack on it between x = 168 and 953 um and it is fed
+  from its ends over 907 um (run 36). Release 2.1 puts more current on
+  that row (0.140 mA against 0.094 mA), hence 4.62 mV against 2.52 mV, of
+  the 36 mV allowed. The floorplans were left unchanged.
+- Sign-off's DRC covers the kit's main rules, not density. The kit's
+  density deck on release 2.1's GDS (run 36) finds every minimum density
+  under its limit (Activ 33.3% of 35%, Metal1 to Metal5 13.8 to 26.7% of
+  35%, TopMetal1 9.4% of 25%, TopMetal2 empty) and no maximum exceeded:
+  the block has no fill, and the chip's fill must cover its area
+  (integration notes, section 12.6). The deck was not run on releases 1.0
+  to 2.0. The views' SPEF comes from
   the flow's extraction, which equals sign-off's on run 17's layout (same
   rules, via resistance and corner scale), but the grade's SPEF was not
   compared file by file. The feed points are ideal in sign-off; the
