@@ -120,9 +120,11 @@ Known weaknesses, none of them a sign-off miss:
   survivors were seen in release 1.0's logic (trace forward,
   add-compare-select, reset synchronizer, enables) and were not pursued;
   the bench is locked. Dropping the `load` term from the enable of release
-  2.1's tracer gates still passes the bench, since it matters only in the
-  first segment after a reset; the enable is right as written, and the
-  case has no test.
+  2.1's tracer gates still passes the locked bench, since it matters only
+  in the first segment after a reset. The back-end unit bench on release
+  2.1's sources, which `make lp-test-units` runs in CI, fails on that
+  change in all 13 of its runs (tried on a scratch copy of the sources at
+  commit ce5aad5; the unchanged copy passes).
 - Release 1.0's register-ring unit bench does not fail when the discard of
   a configuration word on a ring reset is disabled; release 1.1's bench
   decides the outcome from a trace of each word and does.
