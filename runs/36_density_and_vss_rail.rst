@@ -1,9 +1,10 @@
 Run 36: density of release 2.1's layout and the cause of its VSS drop
 =====================================================================
 
-Two analyses of run 35's results, with no new layout: the kit's density
-deck on release 2.1's final GDS, and the cause of the ``VSS`` drop that
-run 35's sign-off reported (4.62 mV, against 2.52 mV in release 2.0). The
+Three analyses of run 35's results, with no new layout: the kit's density
+deck on release 2.1's final GDS, the cause of the ``VSS`` drop that run
+35's sign-off reported (4.62 mV, against 2.52 mV in release 2.0), and the
+enable slack of the clock gates with delay buffers behind them. The
 layout is run 35's (``runs/lp_route_35.png``), built at commit e7da466.
 
 1 Density
@@ -103,3 +104,30 @@ or narrowing its lower halo to 1.8 um, would give the rail its eleven via
 stacks, but either changes the floorplan of a signed-off layout; neither
 was tried. A later floorplan should keep every rail outside the macro
 halos.
+
+3 The gates' enable margin
+--------------------------
+
+At the tree stage, a gate whose enable has less than 0.8 ns of slack
+(``gate_enable_margin``) keeps its branch's delay buffers ahead of it;
+every other gate takes them behind, which makes its own clock early by
+the chain's delay. The 0.8 ns was taken from runs 33 to 35, not derived.
+To see what it left, the enable slack at each gate's ``GATE`` pin was
+read by OpenROAD at slow on run 35's tree database (placement estimates)
+and final database (the flow's last extraction), and joined with the
+tree stage's log:
+
+- 22 of the 79 gates kept their delay ahead of them; 46 took one to six
+  delay buffers behind them, which moved their branches 0.085 to 0.682 ns
+  later than their gates.
+- Those 46 end with at least +0.777 ns of enable slack on the final
+  database (``u_output_reliability_gate``, four buffers, 0.412 ns behind
+  it). The least enable slack of all 79 gates is +0.241 ns, at bank 2's
+  write gate, which has no delay buffer.
+
+So 0.8 ns left at least 0.78 ns of enable slack behind every chain in run
+35; whether a smaller margin would keep the enables met was not tried.
+The ECO's trimming band (``eco_branch_band``, 0.12 ns) equals one delay
+step of the tree (``trunk_delay_step``): a branch later than that after
+the register mean can lose one buffer and stay at or after the mean. The
+two settings are not tied to each other in the scripts.

@@ -185,8 +185,9 @@ Records:
 * ``35_release_2_1.rst``: the four configurations from one clean checkout,
   release 2.1 signed off.
 * ``36_density_and_vss_rail.rst``: the kit's density deck on release 2.1's
-  GDS, and the cause of its ``VSS`` drop (a rail under bank 2 without via
-  stacks over 907 um); no new layout.
+  GDS, the cause of its ``VSS`` drop (a rail under bank 2 without via
+  stacks over 907 um) and the enable slack of the gates with delay behind
+  them; no new layout.
 
 Pictures: ``place_baseline.png`` (placement before the fences),
 ``place_fenced.png`` (after) and ``route_final.png`` (run 11 after the ECO,

@@ -104,8 +104,11 @@ Known weaknesses, none of them a sign-off miss:
   OpenROAD build (run 29), and the ECO still ends with one fanout-9 net
   where a diode joins a repaired net.
 - Release 2.1's clock-pin slew at typical is 116.3 ps (limit 150 ps,
-  release 2.0 48.7 ps), from the `buf_4` leaves. The trimming band of its ECO (0.12 ns) and the gates' enable margin (0.8 ns)
-  are values taken from runs 33 to 35, not derived.
+  release 2.0 48.7 ps), from the `buf_4` leaves. The gates' enable margin
+  (0.8 ns) is a value taken from runs 33 to 35, not derived: in run 35 the
+  46 gates with delay buffers behind them end with +0.777 ns or more of
+  enable slack (run 36). The ECO's trimming band (0.12 ns) is one delay
+  step of the tree, but the scripts do not tie the two settings.
 - Release 2.1's power is judged on the SRAMs' modelled figure (30.52 mW),
   which weights the clock pin's conditions as if MEN, WEN and REN were
   independent. Counted by access the SRAMs draw 41.0 mW over the workload
