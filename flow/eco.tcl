@@ -327,10 +327,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set margin_pins [get_pins -hierarchical u_add_compare_select*path_metric*/CLK]
     set_clock_uncertainty -setup [expr {$eco_setup_uncertainty + $eco_loop_margin}] $margin_pins
   }
+  # Cloning and buffer removal also split or join nets on their saved
+  # routes (run 45 stopped on GRT-0703 in cloning), so the repeat sizes
+  # cells only.
   if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap} message]} {
-    puts "ECO: setup repair stopped ($message); repeated without buffering"
+    puts "ECO: setup repair stopped ($message); repeated with sizing alone"
     remove_orphan_cells
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffering
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffering \
+      -skip_gate_cloning -skip_buffer_removal
   }
   if {$eco_buffer_chain > 0 && [remove_buffer_chains $old_cells]} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin

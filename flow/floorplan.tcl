@@ -196,14 +196,13 @@ set pair_top $column_top
 foreach bank [lrange $bank_order 0 end-1] {
   set gap_top    [expr {$pair_top - 2 * $bank_height - $bank_channel}]
   set gap_bottom [expr {$gap_top - $bank_pair_gap}]
-  # The compact column's gaps keep the rows that fit between the halos: the
-  # design repair legalizes a buffer at a Steiner point over the column in
-  # place, and the channels' adoption then moves it to a mouth (run 45). The
-  # last 100 um before the column's east edge take none, or the legaliser
-  # fills them from the crowded east region and their nets overflow the
-  # gap's mouth.
+  # The compact column's gaps take no cells either (run 44). A row kept in
+  # a gap took cells of the crowded east region 100 um and more west of the
+  # column's east edge, whose paths then missed setup by up to 3.2 ns after
+  # routing (run 45). The design repair's wire buffers over the column find
+  # rows in the channels instead, whose fences global route takes away.
   if {$floorplan_arrangement eq "compact"} {
-    cut_rows_under [expr {$column_x + $bank_width - 100.0}] $gap_bottom [expr {$column_x + $bank_width}] $gap_top
+    cut_rows_under $column_x $gap_bottom [expr {$column_x + $bank_width}] $gap_top
   } else {
     create_blockage -region [list $column_x $gap_bottom [expr {$column_x + $bank_width}] $gap_top]
   }

@@ -12,13 +12,15 @@ read_constraints 1
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 restore_channel_fences
-# The design repair legalizes its wire buffers at once, and one on a net
-# that runs into a compact channel's west half finds no free site outside
-# the channel within reach (run 45's first builds). The channels take
-# other cells from here on; those that do not serve them still leave by
-# their mouths.
+# The design repair legalizes each wire buffer at once, and the legalizer
+# takes no new cell into a fence, whatever its type: a buffer at a Steiner
+# point over the compact column then finds no free row within reach (run
+# 45's first builds, with the channel fences made inclusive as well). In the
+# compact floorplan the fences go before the first repair, so that such a
+# buffer lands in the channel under its route; the foot and the bank select
+# area are still cleared after each repair.
 if {$floorplan_arrangement eq "compact"} {
-  foreach region [[ord::get_db_block] getRegions] { $region setRegionType INCLUSIVE }
+  remove_channel_fences
 }
 
 set_dont_use $dont_use_cells
