@@ -29,6 +29,10 @@ set eco_branch_band $trunk_delay_step
 # Trunk rebalance and trimming in every round, not the first alone; a
 # grade's settings may set it.
 if {![info exists eco_clock_every_round]} { set eco_clock_every_round 0 }
+# Early gated branches padded and late subtrees sped up in every round of
+# clock balancing (pad_early_branches, speed_late_leaves); a grade's settings
+# may set it.
+if {![info exists eco_branch_balance]} { set eco_branch_balance 0 }
 # The metric loop's least slack that a grade holds at slow, on which the
 # repair puts its own margin; none leaves the loop to the common margin.
 set eco_loop_margin [expr {[info exists acs_loop_margin] ? $acs_loop_margin : 0}]
@@ -281,6 +285,87 @@ proc trim_late_branches {band} {
   return $trimmed
 }
 
+# A gated branch that came out early after routing takes one delay buffer
+# more at the end of its chain, ahead of or behind its gate, where its
+# earliest register lies more than band before the register mean and its
+# latest stays within band after it with one delay step more. A branch
+# without a chain has no place that the tree stage chose for one.
+proc pad_early_branches {band} {
+  global trunk_delay_buffer trunk_delay_step
+  set block [ord::get_db_block]
+  set padded 0
+  foreach gate [$block getInsts] {
+    if {![string match *lgcp* [[$gate getMaster] getName]]} continue
+    set prefix [regsub -all {[^A-Za-z0-9_]} [$gate getName] _]
+    set arrivals [register_arrivals 0]
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set below [lmap inst [registers_below [[$gate findITerm GCLK] getNet]] {
+      if {![dict exists $arrivals $inst]} continue; dict get $arrivals $inst}]
+    if {[llength $below] == 0} continue
+    set earliest [tcl::mathfunc::min {*}$below]
+    set latest [tcl::mathfunc::max {*}$below]
+    if {$mean - $earliest <= $band || $latest + $trunk_delay_step - $mean > $band} continue
+    set chain [lsort -dictionary [lmap inst [$block getInsts] {
+      if {![regexp "^${prefix}_delay_(\\d+)$" [$inst getName] -> index]} continue; set index}]]
+    if {[llength $chain] == 0} continue
+    set last [$block findInst ${prefix}_delay_[lindex $chain end]]
+    set index [expr {[lindex $chain end] + 1}]
+    set net [[$last findITerm X] getNet]
+    lassign [$last getLocation] x y
+    set buffer [place_clock_cell $trunk_delay_buffer ${prefix}_delay_$index [microns $x] [microns $y]]
+    set output [clock_net ${prefix}_delay_${index}_net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $last} continue
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    puts [format "ECO: %s earliest register %+.3f ns from the mean, %d delay buffers" \
+            [$gate getName] [expr {$earliest - $mean}] [expr {[llength $chain] + 1}]]
+    incr padded
+  }
+  return $padded
+}
+
+# A tree builder's buffer above registers that arrive more than band after
+# the register mean takes the next larger buffer where its own registers'
+# mean lies more than half of band after the mean: a subtree whose sinks are
+# sparse drives wires far longer than the clustering's diameter, and only
+# that subtree is late against the rest of its branch. Returns the number of
+# buffers resized.
+proc speed_late_leaves {band} {
+  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set arrivals [register_arrivals 0]
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set above [dict create]
+  dict for {inst arrival} $arrivals {
+    if {$arrival - $mean <= $band} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    set net [$clock_pin getNet]
+    while {[$net getFirstOutput] ne "NULL"} {
+      set cell [[$net getFirstOutput] getInst]
+      if {![string match clkbuf_* [$cell getName]]} break
+      dict set above [$cell getName] $cell
+      set net [[$cell findITerm A] getNet]
+    }
+  }
+  set resized 0
+  dict for {name cell} $above {
+    set size [lsearch $sizes [[$cell getMaster] getName]]
+    if {$size < 0 || $size == [llength $sizes] - 1} continue
+    set late [expr {[mean_below $arrivals [[$cell findITerm X] getNet]] - $mean}]
+    if {$late <= 0.5 * $band} continue
+    replace_cell [get_cells $name] [lindex $sizes [expr {$size + 1}]]
+    puts [format "ECO: %s registers %+.3f ns from the mean, sized to %s" $name $late [lindex $sizes [expr {$size + 1}]]]
+    incr resized
+  }
+  return $resized
+}
+
 # ---------------------------------------------------------------- Rounds ------
 set database $build/route.odb
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -315,6 +400,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # New delay nets must come after the start, or the router never sees them.
   if {$round == 1 || $eco_clock_every_round} { rebalance_trunks $trunk_rebalance_band }
   if {($round == 1 || $eco_clock_every_round) && $gate_delay_after} { trim_late_branches $eco_branch_band }
+  if {$eco_branch_balance} {
+    pad_early_branches $eco_branch_band
+    speed_late_leaves $eco_branch_band
+  }
   buffer_at_drivers ECO $detoured
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   # Buffering reads a net's saved global route; where that route misses a

@@ -95,3 +95,13 @@ set gate_enable_swing  1.311
 # register skew meets its target.
 set trunk_measured_step   1
 set eco_clock_every_round 1
+# With the trunks within 0.08 ns of the register mean, run 46's second
+# round still read a skew of 0.334 ns: twelve registers of the middle
+# band's register branch at the column's east edge (step address, write
+# bank, decode bank pipe, the loop's synchronizers) arrived 0.12 to
+# 0.18 ns after the mean behind a buf_4 that drives two leaves 120 um
+# apart and a leaf with 290 um of wire, and the gated branches of input
+# differences 19, 2 and 0 arrived 0.11 to 0.15 ns before it. Each round
+# also pads early gated branches by one delay buffer and sizes up the
+# tree buffers of late subtrees.
+set eco_branch_balance    1
