@@ -1695,6 +1695,36 @@ branches in every round until the register skew meets its 0.30 ns target
 (``eco_clock_every_round``). Releases 1.0 to 2.1 keep the first-round
 rebalance at the nominal step.
 
+Balanced trunks do not bound the skew within a region. In run 46 every
+trunk came within 0.08 ns of the register mean after the first round, and
+the skew still read 0.334 ns, from two causes. The registers that the
+placer pulls to the column's east edge next to the channel mouths (step
+address, write bank, decode bank pipe and the loop's synchronizers) stand
+sparsely along it, so the tree builder gave them one subtree of the middle
+band's register branch: a ``buf_4`` driving two leaves 120 um apart, and a
+leaf with about 290 um of wire against the clustering's 60 um. Those twelve
+registers arrived 0.12 to 0.18 ns after the mean. At the other end, the
+gated branches of input differences 19, 2 and 0, balanced at the tree stage
+on placement estimates, arrived 0.11 to 0.15 ns before it. In every round,
+release 3.0's ECO therefore also adds one delay buffer to the chain of a
+gated branch whose earliest register lies more than the trimming band
+(``trunk_delay_step``) before the mean, where its latest register stays
+within the band after the mean with one step more, and sizes up by one step
+each tree buffer above a register later than the band whose own registers'
+mean lies more than half the band after the mean (``eco_branch_balance``).
+On run 46's second-round database and parasitics, with the new nets
+estimated from placement, the two steps took the skew from 0.334 to
+0.218 ns: two branches padded, and three buffers of the late subtree sized
+up, ``buf_8`` to ``buf_16`` at the leaf and ``buf_4`` to ``buf_8`` above it.
+
+The ECO's repair takes the loop's margin of +0.23 ns at slow as setup
+uncertainty on the loop's registers (section 16.6), but its stop read
+setup, hold, slew, capacitance and skew only. In run 47 the second round
+met all five with the loop at +0.219 ns and stopped. A round now also
+needs the loop at or above its margin before it stops. Releases 1.0 to
+2.0 hold no loop margin, and release 2.1's last round read +0.300 ns, so
+their rounds are unchanged.
+
 17.11 Checks
 ------------
 

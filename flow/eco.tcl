@@ -383,8 +383,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set skew_met [expr {$skew <= $clock_skew_max}]
     puts [format "ECO: eco_in%d register skew %.3f ns at slow" $round $skew]
   }
+  # A grade that holds the metric loop to a margin also meets it before it
+  # stops: the repair takes the margin as uncertainty, the stop reads it.
+  set loop_met [expr {$eco_loop_margin <= 0 || [dict get $before acs_loop_slow_ns] >= $eco_loop_margin}]
   if {$round > 1 && [dict get $before setup_wns_ns] >= 0 && [dict get $before hold_wns_ns] >= 0
-      && $slew_pins == 0 && $capacitance_pins == 0 && $skew_met} {
+      && $slew_pins == 0 && $capacitance_pins == 0 && $skew_met && $loop_met} {
     puts "ECO: round $round not needed"
     break
   }

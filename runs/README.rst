@@ -138,6 +138,11 @@ Run   Stage and change             Parasitics     WNS ns    TNS ns    Hold ns   
 45    3.0 repaired at global rte   global route   -4.459    -46.39    0.026     0         n/a    n/a        45
 45    3.0 routed                   extracted      -3.209    -130.43   0.001     0         0      n/a        45
 45    3.0 ECO stopped (GRT-0703)   extracted      n/a       n/a       n/a       n/a       n/a    n/a        45
+46    3.0 place                    placement      -0.588    -34.64    -0.712    n/a       n/a    n/a        46
+46    3.0 repaired at global rte   global route   -0.108    -1.41     0.041     0         n/a    n/a        46
+46    3.0 routed                   extracted      -0.189    -0.68     -0.035    0         0      n/a        46
+46    3.0 ECO, 5 rounds            extracted      0.099     0.00      0.051     0         0      n/a        46
+46    3.0 sign-off, skew missed    sign-off       0.099     0.00      0.051     0         0      452,990    46
 ====  ===========================  =============  ========  ========  ========  ========  =====  =========  ==========
 
 Records:
@@ -221,6 +226,9 @@ Records:
   missed; release 2.1's rail under bank 0.
 * ``45_release_3_0.rst``: releases 1.0 to 2.1 rebuilt equal and signed off
   from one clean checkout, and release 3.0's last build, stopped in the ECO.
+* ``46_compact_skew.rst``: release 3.0 routed with DRC and clock-pin slew
+  met and the register skew missed inside two regions, and the ECO's
+  branch balance that follows.
 
 Pictures: ``place_baseline.png`` (placement before the fences),
 ``place_fenced.png`` (after) and ``route_final.png`` (run 11 after the ECO,
