@@ -143,6 +143,10 @@ Run   Stage and change             Parasitics     WNS ns    TNS ns    Hold ns   
 46    3.0 routed                   extracted      -0.189    -0.68     -0.035    0         0      n/a        46
 46    3.0 ECO, 5 rounds            extracted      0.099     0.00      0.051     0         0      n/a        46
 46    3.0 sign-off, skew missed    sign-off       0.099     0.00      0.051     0         0      452,990    46
+47    3.0 ECO, loop at +0.219      extracted      0.099     0.00      0.019     0         0      n/a        47
+48    3.0 ECO, 2 rounds            extracted      0.096     0.00      0.032     0         0      n/a        47
+48    3.0 sign-off                 sign-off       0.096     0.00      0.032     0         0      452,876    47
+48    1.0 to 2.1, rebuilt equal    sign-off       as 26/35  as 26/35  as 26/35  0         0      as 26/35   47
 ====  ===========================  =============  ========  ========  ========  ========  =====  =========  ==========
 
 Records:
@@ -229,6 +233,9 @@ Records:
 * ``46_compact_skew.rst``: release 3.0 routed with DRC and clock-pin slew
   met and the register skew missed inside two regions, and the ECO's
   branch balance that follows.
+* ``47_release_3_0.rst``: runs 47 and 48, the five configurations from one
+  clean checkout, release 3.0 signed off, and its families and figures
+  against release 2.1.
 
 Pictures: ``place_baseline.png`` (placement before the fences),
 ``place_fenced.png`` (after) and ``route_final.png`` (run 11 after the ECO,

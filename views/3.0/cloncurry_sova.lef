@@ -87,7 +87,7 @@ MACRO cloncurry_sova
   PIN decoded_reliability_0[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  1560.24 572.78 1560.96 572.98 ;
@@ -384,7 +384,7 @@ MACRO cloncurry_sova
   PIN sample_0[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 68.78 0.72 68.98 ;
@@ -393,7 +393,7 @@ MACRO cloncurry_sova
   PIN sample_0[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 66.68 0.72 66.88 ;
@@ -402,7 +402,7 @@ MACRO cloncurry_sova
   PIN sample_0[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 64.58 0.72 64.78 ;
@@ -411,7 +411,7 @@ MACRO cloncurry_sova
   PIN sample_0[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 62.48 0.72 62.68 ;
@@ -429,7 +429,7 @@ MACRO cloncurry_sova
   PIN sample_0[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 58.28 0.72 58.48 ;
@@ -438,7 +438,7 @@ MACRO cloncurry_sova
   PIN sample_0[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 56.18 0.72 56.38 ;
@@ -501,7 +501,7 @@ MACRO cloncurry_sova
   PIN sample_1[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 75.08 0.72 75.28 ;
@@ -510,7 +510,7 @@ MACRO cloncurry_sova
   PIN sample_1[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 72.98 0.72 73.18 ;
@@ -519,7 +519,7 @@ MACRO cloncurry_sova
   PIN sample_1[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 70.88 0.72 71.08 ;
@@ -538,7 +538,7 @@ MACRO cloncurry_sova
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAGATEAREA 0.1807 LAYER Metal2 ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal3 ;
     PORT
       LAYER Metal2 ;
         RECT  801.02 0 801.22 0.72 ;
@@ -619,7 +619,7 @@ MACRO cloncurry_sova
   PIN scan_out[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.7086 LAYER Metal5 ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
     PORT
       LAYER Metal2 ;
         RECT  825.02 0 825.22 0.72 ;
@@ -628,7 +628,7 @@ MACRO cloncurry_sova
   PIN scan_out[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.7086 LAYER Metal5 ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
     PORT
       LAYER Metal2 ;
         RECT  827.42 0 827.62 0.72 ;
@@ -637,7 +637,7 @@ MACRO cloncurry_sova
   PIN scan_out[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.7086 LAYER Metal5 ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
     PORT
       LAYER Metal2 ;
         RECT  829.82 0 830.02 0.72 ;
@@ -664,7 +664,7 @@ MACRO cloncurry_sova
   PIN scan_out[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.7086 LAYER Metal5 ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
     PORT
       LAYER Metal2 ;
         RECT  837.02 0 837.22 0.72 ;
@@ -682,7 +682,7 @@ MACRO cloncurry_sova
   PIN scan_out[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.7086 LAYER Metal5 ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
     PORT
       LAYER Metal2 ;
         RECT  841.82 0 842.02 0.72 ;

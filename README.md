@@ -10,9 +10,11 @@ a 25 MHz clock. The block is hardened flat on IHP SG13G2 with eight SRAM
 macros. Releases 1.0 and 1.1 run at 140 MHz (280 Mbit/s); release 2.0 is
 release 1.1's function closed at 150 MHz (300 Mbit/s) in the same outline
 and on the same pin edges, and release 2.1 is release 2.0 brought within
-release 1.1's workload power (68.17 against 70.79 mW).
+release 1.1's workload power (68.17 against 70.79 mW). Release 3.0 is
+release 2.1 in a compact outline of 1,560.96 x 1,115.10 um, 80% of the
+earlier releases' die.
 
-![Release 2.1 layout, run 35](runs/lp_route_35.png)
+![Release 3.0 layout, run 48](runs/compact_route_47.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (the 150 MHz grade in its
 section 15, release 2.1 in section 16, release 3.0 in section 17), the
