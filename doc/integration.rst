@@ -1594,15 +1594,15 @@ Standard cells after synthesis                 22,531                  22,531
 Flip-flops                                     3,507                   3,507
 =============================================  ======================  ======================
 
-The measured figures of this section are those of run 45, the release run,
-which builds release 3.0 from synthesis with ``make compact-signoff`` in a
-clean checkout at commit 1ee9235. These notes give its figures up to the
-clock tree stage. The cell and flip-flop counts above are its synthesis's,
-and its floorplan placed the pins and straps as listed. Its ECO stage,
-views and sign-off had not finished when the notes were written, so the
-workload power, the clock arrivals and every other figure that needs the
-final database were not measured (sections 13.6 to 13.11). Release 3.0 is
-not signed off. Release 2.1's figures are run 35's (section 12).
+The measured figures of this section are those of run 48, the release
+run, which built release 3.0 with ``make compact-signoff`` in a clean
+checkout beside the locked limits: synthesis to detailed routing at
+commit fd533ee (run 47) and the ECO stage, views and sign-off at commit
+9546f24, whose only change to a stage was the ECO's stop. With the views
+committed, the same build was signed off at commit 94ce210. The cell and
+flip-flop counts above are its synthesis's, and its floorplan placed the
+pins and straps as listed. Release 2.1's figures are run 35's
+(section 12).
 
 13.2 Outline
 ------------
@@ -1746,33 +1746,68 @@ Sign-off's power check runs on the testbench's workload run with
 ``core_clk`` at 6.66 ns and ``ring_clk`` at 40 ns, in function mode at the
 typical corner, as for release 2.1. The limit is release 1.1's 70.79 mW, on
 which the chip's supply, drop and thermal plan rest. Glitch power is not
-included, as in section 4.2. Release 3.0's workload power, its split
-into macros, clock network, sequential and combinational cells, its
-current from ``VDD`` and its idle power in the flow's own analysis were
-not measured (section 13.1). Release 2.1's figures are given in
-section 12.6.
+included, as in section 4.2. Run 48's sign-off power check annotated
+activity on 92,154 pins, and the flow's own analysis
+(``make compact-power-report``) ran on the same workload run and on an
+idle run, each simulated on the final netlist. Their figures are given in
+the following table with release 2.1's.
+
+==================================  ==========  ==========  ==========  ==========
+Figure                              2.1         2.1         3.0         3.0
+                                    sign-off    flow        sign-off    flow
+                                    (run 35)    (run 35)    (run 48)    (run 48)
+==================================  ==========  ==========  ==========  ==========
+Total power                         68.17 mW    67.82 mW    70.03 mW    69.57 mW
+Current from ``VDD`` at 1.20 V      56.8 mA     56.5 mA     58.4 mA     58.0 mA
+SRAM macros                         30.52 mW    30.49 mW    30.53 mW    30.49 mW
+Clock network                       9.66 mW     9.66 mW     11.24 mW    11.24 mW
+Sequential cells                    17.98 mW    17.70 mW    17.83 mW    17.55 mW
+Combinational cells                 10.01 mW    9.96 mW     10.43 mW    10.28 mW
+Leakage, included above             0.008 mW    0.008 mW    0.008 mW    0.008 mW
+Idle run, total                                 56.01 mW                57.51 mW
+==================================  ==========  ==========  ==========  ==========
+
+Release 3.0 draws 0.76 mW less than the limit of 70.79 mW at sign-off and
+1.86 mW more than release 2.1, of which 1.58 mW is the clock network. The
+flow's analysis splits release 3.0's clock network into 2.38 mW of
+trunks, 7.79 mW of tree buffers, 0.74 mW of gate delays, 0.28 mW of clock
+gates and 0.04 mW of SRAM branches. Sign-off reads 0.46 mW more than the
+flow's analysis, which gives no activity to 1,193 pins behind the SRAM
+data outputs (section 12.6).
 
 Sign-off models the SRAM power below the power counted by access, because
 it weights each ``when`` condition of a macro's clock pin as if MEN, WEN
 and REN were independent (section 12.6). The chip's supply plan therefore
 takes the macros' power counted by access, with sign-off's figure for the
 cells. The bank schedule and the macros are release 2.1's, so counted by
-access the eight macros draw 42.76 mW in steady operation, the figure that
-run 31 counted and section 12.6 gives. Sign-off's figure for release 3.0's
-cells, and with it the block's power and current in steady operation, was
-not measured.
+access the eight macros draw 41.04 mW over the workload run and
+42.76 mW in steady operation, as run 48's flow analysis counted them on
+release 3.0's final netlist, the same as release 2.1's. With sign-off's
+39.49 mW for the cells, the block draws 82.3 mW (68.5 mA from ``VDD``) in
+steady operation on that basis, and 80.5 mW over the workload run. These
+figures are reported to the chip and bound nothing.
 
 Sign-off holds the block's static drop on each rail, counted from the feed
 points of section 13.5 to its cells, as its own share of the 3% limit. The
 rest of the 3% is left to the chip's grid above the feed points, its
-TopMetal2 straps and TopVia2 arrays included (section 11.6). The drop
-was not measured, so the block's share on either rail and the rest left to
-the chip are not known. The block specification, section 17.5, estimates
-the block's share at about 3.3 mV (0.3%) at worst, because every Metal1
-rail segment has via stacks of its own net and the same power runs on
-fewer and shorter straps than in release 2.1. The 580 feed points are 24%
-fewer than release 2.1's 763, so at equal power each carries on average
-about 32% more current.
+TopMetal2 straps and TopVia2 arrays included (section 11.6). The static
+drop that run 48's sign-off found on each rail is given in the following
+table.
+
+=========  ========  ==========  ==================================================
+Rail       Drop      Of 1.20 V   Worst cell
+=========  ========  ==========  ==================================================
+``VDD``    2.75 mV   0.229%      ``u_early_decision.early_bits[1]`` flip-flop at
+                                 18.3, 98.8
+``VSS``    2.90 mV   0.242%      ``clock_bank1_trunk_0`` at 83.8, 101.7
+=========  ========  ==========  ==================================================
+
+Both worst cells stand in the foot under the bank column. The rest of the 3%, 2.77% on
+``VDD`` and 2.76% on ``VSS`` (33.3 mV and 33.1 mV), is left to the chip's
+grid above the feed points. The block specification, section 17.5, had
+estimated the block's share at about 3.3 mV at worst. The 580 feed points
+are 24% fewer than release 2.1's 763, so at equal power each carries on
+average about 32% more current.
 
 The flow inserts no metal or Activ fill in release 3.0 either, so the
 chip's fill must cover the block's area from its GDS and not from the
@@ -1798,7 +1833,10 @@ middle and north. Each band is halved at x = 1,172.7 um into a part near
 the column (``south_inner``, ``middle_inner`` and ``north_inner``) and a
 part near the east edge (``south_outer``, ``middle_outer`` and
 ``north_outer``), so that no region's tree is deeper than release 2.1's
-largest. Run 45's clock tree stage built these ten trunks. Each bank
+largest. Run 48 built these ten trunks, and its ECO stage padded the
+gated branches of input differences 19 and 2 by one delay buffer each and
+sized up four tree buffers of the middle band's register branch (block
+specification, section 17.10). Each bank
 pair's SRAM clock pins hang on a buffer in its channel, and each reorder
 macro's on a buffer of its own. ``ring_clk`` has its own tree from its
 north pin. The chip balances its clocks to the mean register arrival, as
@@ -1809,10 +1847,31 @@ stay within 0.30 ns, the mean insertion within 2.2 ns, and every SRAM clock
 pin must arrive 0.3 to 0.8 ns ahead of the register mean. The clock-pin
 slew at typical must stay within 150 ps, and every port register must
 stand within 0.5 ns of the mean arrival on ``core_clk`` and 1.2 ns on
-``ring_clk``. The final insertion delays, the register skew, the SRAM
-leads, the clock-pin slew and the port registers' distance from the mean
-were not measured (section 13.1). The clock tree stage's own figures rest
-on placement estimates and are not given here.
+``ring_clk``. Run 48's final figures are given in the following table,
+from the flow's extraction for the arrivals and from sign-off for the slew
+and the port registers.
+
+============================================  ==============  ==============
+Figure                                        Release 2.1     Release 3.0
+============================================  ==============  ==============
+``core_clk`` mean insertion, slow / fast      2.040 /         2.170 /
+                                              0.861 ns        0.943 ns
+``core_clk`` register skew, slow / fast       0.275 /         0.212 /
+                                              0.126 ns        0.134 ns
+``ring_clk`` mean insertion, slow             0.637 ns        0.711 ns
+SRAM lead, slow                               0.407 to        0.400 to
+                                              0.471 ns        0.600 ns
+SRAM lead, fast                               0.162 to        0.143 to
+                                              0.195 ns        0.208 ns
+Clock-pin slew, typical                       116.3 ps        111.3 ps
+Port registers from the mean, ``core_clk``    0.128 ns        0.100 ns
+============================================  ==============  ==============
+
+The earliest SRAM pins at slow are ``reorder0``'s, 0.600 ns ahead of the
+mean, and the latest ``bank0``'s, 0.400 ns ahead. The worst port register
+on ``core_clk`` is ``decoded_reliability_0[0]``, at 2.071 ns against the
+mean of 2.170 ns, and on ``ring_clk`` ``frame_write``, 0.074 ns from its
+mean.
 
 13.8 Port timing
 ----------------
@@ -1833,9 +1892,12 @@ times from the models alone, it must add each group's hold margin at the
 receiving registers, and a chip that applies one figure to a whole group
 must take the group spread, as section 11.4 defines them.
 
-Without models and flat timing from run 45, the block's share of each
-port budget, the inputs' hold values, the earliest clock-to-output of each
-output group, and the hold margins and group spreads were not measured.
+Run 48's sign-off timed every port against these budgets in both modes
+and at every corner, and each was met. The block's share of each budget,
+the inputs' hold values, the earliest clock-to-output of each output
+group, and the hold margins and group spreads were not tabulated from
+run 48's models for these notes, as they were for release 2.1
+(section 12.4). The models in ``views/3.0/`` carry them.
 
 13.9 Views
 ----------
@@ -1863,12 +1925,10 @@ Release 3.0's sign-off configuration
 (``signoff/cloncurry_sova_compact.toml``) lists the abstract and models
 of ``views/3.0/`` under ``[[rebuilt]]``, so that sign-off compares them
 with the ones that the build writes. ``views/3.0/`` holds the abstract and
-slow and fast models of run 44 (commit ae7d693), the best routed database
-of release 3.0, which passed the views' check against that database. They
-are not a signed-off release's: run 44 missed the register skew, the
-clock-pin slew at three port registers and DRC, and run 45 wrote no views
-(section 13.1). Their antenna areas and pin capacitances were not
-tabulated here. The abstract gives each signal pin
+slow and fast models of run 48, which passed the views' check against its
+database, and the release check at commit 94ce210 found them equal to
+the build's. Their antenna areas and pin capacitances were not tabulated
+here. The abstract gives each signal pin
 its antenna areas by the rules of section 11.2. The models are written
 from release 3.0's own database, so the chip must take the models of the
 release whose GDS it places.
@@ -1876,10 +1936,11 @@ release whose GDS it places.
 13.10 Timing and Liberty
 ------------------------
 
-Release 3.0's final setup and hold slacks in either mode and the slack of
-the ``acs_loop`` group were not measured (section 13.1). The
-block specification (section 15.3) holds the loop to at least +0.23 ns at
-slow.
+Run 48's sign-off slacks are +0.096 ns of setup at slow in function mode
+and +4.087 ns in shift mode, and +0.032 ns of hold at fast in either mode
+(+0.087 ns at slow). The ``acs_loop`` group ends at +0.247 ns at slow and
++4.047 ns at fast in the flow's timing, against the +0.23 ns that the block
+specification (section 15.3) holds it to at slow.
 
 Release 3.0 rests on the same Liberty as releases 2.0 and 2.1
 (sections 11.5 and 12.5). Its settings read release 2.1's, so its flow and
@@ -1892,9 +1953,8 @@ bound on late paths, so a chip flow that times the block flat from its
 netlist and SPEF with the kit's copy reads it slower. The two copies are
 compared as in section 12.5, each applied by the flow's own timer to the
 final database with its extracted parasitics (``flow/liberty_compare.tcl``).
-Without a final database from run 45, the comparison was not made for
-release 3.0. Release 2.1's comparison is given in section 12.5. Release
-3.0's sign-off reads the platform's copy only.
+LIBERTY_COMPARE_TEXT Release 2.1's comparison is given in section 12.5.
+Release 3.0's sign-off reads the platform's copy only.
 
 13.11 Scan
 ----------
@@ -1902,8 +1962,8 @@ release 3.0. Release 2.1's comparison is given in section 12.5. Release
 The chains are built as in section 7, chains 0 to 6 on ``core_clk`` and
 chain 7 on ``ring_clk``, and the shift mode is release 2.1's, with both
 clocks at 40 ns. Every clock gate takes ``scan_en`` as its test enable and
-is open while the chains shift. Run 45's placement gave the chains the
-lengths listed in the following table, those of release 2.1. Ten
+is open while the chains shift. Run 48's final netlist has the chains of
+the lengths listed in the following table, those of release 2.1. Ten
 flip-flops, the first stages of the synchronizers, are not scanned.
 
 =========  ============  ============
@@ -1914,8 +1974,8 @@ Chains     Clock         Flip-flops
 7          ``ring_clk``  41
 =========  ============  ============
 
-Without a final netlist from run 45, the scan shift simulation did not
-run, and the timing of ``scan_en`` with the case analysis lifted was not
-measured. Release 2.1's ``scan_en`` must be held for 0.70 ns after the
+The scan shift simulation flushed every chain on run 48's final netlist
+(``scripts/scan_shift_sim.py``). The timing of ``scan_en`` with the case
+analysis lifted was not measured for release 3.0. Release 2.1's ``scan_en`` must be held for 0.70 ns after the
 ``core_clk`` edge at the pin at slow (section 12.7). Release 3.0 has no
 measured figure for that hold yet.

@@ -1741,36 +1741,32 @@ with the early sign-off run.
 17.12 Result
 ------------
 
-Release 3.0 is not signed off. Its floorplan holds every rule of section
-17 in the floorplan check, and its best routed database, run 44, is
-compared with release 2.1's run 35 in the following table, at sign-off
-unless the flow is named.
+Release 3.0 is signed off (runs 47 and 48, commit 94ce210). Its figures
+are compared with release 2.1's run 35 in the following table, at
+sign-off unless the flow is named.
 
 =========================================  ==============  ==============
 Figure                                     Release 2.1     Release 3.0
-                                                           (run 44)
+                                                           (run 48)
 =========================================  ==============  ==============
 Die area                                   2,178,260 um2   1,740,626 um2
-Workload power                             68.17 mW        69.69 mW
-Clock network                              9.66 mW         10.90 mW
-Setup, function mode, slow                 +0.078 ns       +0.119 ns
-Hold, fast                                 +0.050 ns       +0.016 ns
-``acs_loop``, slow (flow)                  +0.300 ns       +0.287 ns
-Register skew (flow)                       0.275 ns        0.375 ns
-Mean insertion (flow)                      2.040 ns        2.138 ns
-SRAM lead (flow)                           0.407 to        0.348 to
-                                           0.471 ns        0.520 ns
-Clock-pin slew, typical                    116.3 ps        215.3 ps
-IR drop, worst rail                        0.38%           0.15%
-DRC errors                                 0               20 (NW.b1)
+Workload power                             68.17 mW        70.03 mW
+Clock network                              9.66 mW         11.24 mW
+Setup, function mode, slow                 +0.078 ns       +0.096 ns
+Hold, fast                                 +0.050 ns       +0.032 ns
+``acs_loop``, slow (flow)                  +0.300 ns       +0.247 ns
+Register skew (flow)                       0.275 ns        0.212 ns
+Mean insertion (flow)                      2.040 ns        2.170 ns
+SRAM lead (flow)                           0.407 to        0.400 to
+                                           0.471 ns        0.600 ns
+Clock-pin slew, typical                    116.3 ps        111.3 ps
+Port registers from the mean, slow         0.128 ns        0.100 ns
+IR drop, worst rail                        0.38%           0.24%
+DRC errors                                 0               0
 =========================================  ==============  ==============
 
-Run 44 missed the register skew, the clock-pin slew at three early-decision
-port registers and DRC. The scripts now measure each trunk's delay step
-and balance in every ECO round (section 17.10), keep the foot's clock
-cells and port registers in place, and keep release 2.1's 2.0 um halo
-(section 17.5). Their build at commit 1ee9235 (run 45) reached a tree
-skew of 0.209 ns but stopped in the ECO stage, on a routed database at
--3.209 ns, whose placement had put cells of the crowded east region in
-the gap row between bank 1 and bank 2. The run records give the causes
-and the next steps.
+Run 44 had missed the register skew, the clock-pin slew at three
+early-decision port registers and DRC. The 2.0 um halo (section 17.5) and
+the foot's clock cells kept in place removed the last two (run 46), and
+the ECO's branch balance and its stop on the loop's margin (section 17.10)
+the first. The run records give the causes and figures.

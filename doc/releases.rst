@@ -16,8 +16,8 @@ with eight SRAM macros. Release 1.0 runs at 140 MHz (280 Mbit/s). Release
 1.1 adds the erasure of failed blocks as an ECO on release 1.0's layout.
 Release 2.0 is release 1.1's function closed at 150 MHz (300 Mbit/s) in the
 same outline and on the same pin edges, and release 2.1 is release 2.0
-brought within release 1.1's workload power. Release 3.0, the compact
-derivative, is in progress.
+brought within release 1.1's workload power. Release 3.0 is release 2.1
+in a compact outline, 80% of the earlier releases' die.
 
 The releases are listed in the following table. Each release was signed
 off by the run named, and its release check (``signoff run --release``)
@@ -31,7 +31,7 @@ Release  Commit    Signed off   Release check          Build folder
 1.1      009eaaa   run 20       run 21                 ``build/eco/``
 2.0      a347e77   run 26       runs 27 and 28         ``build/grade/``
 2.1      e7da466   run 35       run 35                 ``build/lp/``
-3.0      open      open         open                   ``build/compact/``
+3.0      94ce210   run 48       run 48                 ``build/compact/``
 =======  ========  ===========  =====================  ==================
 
 All four finished releases were built and signed off again from one clean
@@ -333,17 +333,23 @@ sign-off configuration is ``signoff/cloncurry_sova_compact.toml`` with the
 feed points of ``signoff/cloncurry_sova_compact_power.toml``, and its make
 targets are named ``compact-*``.
 
-Release 3.0 is not signed off. Runs 37 to 45 took it from its first
-floorplan to a routed and repaired database. The best, run 44 at commit
-ae7d693, met setup, hold, the loop's margin, insertion, SRAM lead, IR drop
-and power (69.69 mW), and missed the register skew (0.375 ns against
-0.30 ns), the clock-pin slew at three port registers (215 ps against
-150 ps) and DRC (20 NW.b1 errors). Its abstract and slow and fast models
-are committed in ``views/3.0/``; they pass the views' check against run
-44's database and are not a signed-off release's. The scripts at commit
-1ee9235 carry a fix for each miss, but the build at that commit (run 45)
-stops in the ECO stage, and ``tb/pending`` lists what is open. It is built
-by
+Release 3.0 is signed off at commit 94ce210. Runs 37 to 46 took it from
+its first floorplan to a routed database that met every target but the
+register skew (run 46, 0.333 ns against 0.30 ns). Run 47, a clean clone
+beside the locked limits at commit fd533ee, built all five configurations
+with the ECO's branch balance (block specification, section 17.10), which
+took the skew to 0.218 ns, but its ECO stopped with the loop at
++0.219 ns, under the +0.23 ns held at slow. Run 48 is that clone pulled
+to commit 9546f24, whose ECO stops only when the loop meets its margin.
+Each stage compares its inputs by content, so synthesis to detailed
+routing were up to date and every ECO stage and all after it ran again.
+Release 3.0 then met every target of ``scripts/check_targets.py``
+(setup +0.096 ns, hold +0.032 ns, the loop +0.247 ns at slow, skew
+0.212 ns, mean insertion 2.170 ns, SRAM lead 0.400 to 0.600 ns) and
+sign-off's (workload power 70.03 mW of 70.79 mW, clock-pin slew
+111.3 ps, IR drop 0.24%, no DRC error), and releases 1.0, 2.0 and 2.1
+rebuilt with the final DEFs of runs 26 and 35. Its views, from run 48,
+are committed in ``views/3.0/``. It is built by
 
     make compact-signoff   # the release from its sources, its own checks and the full sign-off run
 
@@ -439,3 +445,21 @@ sign-off miss.
   the clock scripts and of the power analysis repeat one pattern with
   different stops, and the power analysis' two simulation tops share their
   shape. Neither was folded into a common procedure.
+* Release 3.0 was signed off from a clean checkout that was pulled from
+  commit fd533ee to 9546f24 before its ECO stages ran again (run 48).
+  Each stage compares its inputs by content, and synthesis to detailed
+  routing had the same inputs at both commits, so they were not run
+  again; a build of all five configurations at one commit from synthesis
+  to sign-off was not run. On this machine runs 46 and 47 gave the same
+  figures up to detailed routing. A clean clone at commit 82dfa2f on
+  another machine came out of global route's repair at -0.092 ns against
+  -0.108 ns here, so the global router does not repeat across machines.
+* Release 3.0's workload power is 70.03 mW against 70.79 mW, a margin of
+  0.76 mW. Its clock network draws 11.24 mW at sign-off, 1.58 mW more
+  than release 2.1's; the flow's analysis splits release 3.0's into
+  2.38 mW of trunks, 7.79 mW of tree buffers and 0.74 mW of gate delays
+  (run 48), and release 2.1's split was not measured on the same basis.
+* The family table of release 3.0's record (runs 47 and 48) gives each
+  path group's worst slack from the flow's reports, which hold the ten
+  worst paths of each group; it is not an endpoint-by-endpoint difference
+  as in run 23.

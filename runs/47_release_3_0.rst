@@ -51,7 +51,7 @@ The final arrivals at slow (``build/compact/eco.clocks.rpt``) were::
     core_clk slow  SRAM u_parity_postprocessor.u_reorder_buffer.reorder0.macro/A_CLK 1.570 ns, 0.600 ns ahead of the register mean
     core_clk slow  SRAM u_survivor_memory.bank0_high.macro/A_CLK                   1.770 ns, 0.400 ns ahead of the register mean
 
-.. image:: compact_route_47.png
+.. image:: compact_route_48.png
 
 Before and after
 ----------------
