@@ -1953,7 +1953,26 @@ bound on late paths, so a chip flow that times the block flat from its
 netlist and SPEF with the kit's copy reads it slower. The two copies are
 compared as in section 12.5, each applied by the flow's own timer to the
 final database with its extracted parasitics (``flow/liberty_compare.tcl``).
-LIBERTY_COMPARE_TEXT Release 2.1's comparison is given in section 12.5.
+Both copies were applied to run 48's final database, each mode and corner
+in a session of its own. The following table gives the slacks of releases
+2.1 and 3.0 in ns; release 2.1's are those of section 12.5. The platform's
+figures equal sign-off's.
+
+================================  ==========  ==========  ==========  ==========
+Figure                            2.1         2.1         3.0         3.0
+                                  platform    kit         platform    kit
+================================  ==========  ==========  ==========  ==========
+Setup, function mode, slow        +0.078      -0.161      +0.096      -0.138
+Setup, shift mode, slow           +4.601      +4.568      +4.087      +4.051
+``acs_loop``, slow                +0.300      +0.069      +0.247      -0.039
+``acs_loop``, fast                +4.091      +3.978      +4.047      +3.885
+Hold, function mode, fast         +0.050      +0.038      +0.032      +0.021
+================================  ==========  ==========  ==========  ==========
+
+With the kit's copy, function-mode setup misses by 0.138 ns, from the loop's
+register ``path_metric[85]`` to ``metric_copy[0]``. The loop loses 0.286 ns
+to the kit's copy, against 0.231 ns in release 2.1, and misses by
+0.039 ns, where release 2.1's stays met by +0.069 ns.
 Release 3.0's sign-off reads the platform's copy only.
 
 13.11 Scan
@@ -1976,6 +1995,7 @@ Chains     Clock         Flip-flops
 
 The scan shift simulation flushed every chain on run 48's final netlist
 (``scripts/scan_shift_sim.py``). The timing of ``scan_en`` with the case
-analysis lifted was not measured for release 3.0. Release 2.1's ``scan_en`` must be held for 0.70 ns after the
-``core_clk`` edge at the pin at slow (section 12.7). Release 3.0 has no
-measured figure for that hold yet.
+analysis lifted was not measured for release 3.0. Release 2.1's
+``scan_en`` must be held for 0.70 ns after the ``core_clk`` edge at the
+pin at slow (section 12.7). Release 3.0 has no measured figure for that
+hold yet.

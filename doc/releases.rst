@@ -48,8 +48,13 @@ in ``runs/signoff.csv`` were left unchanged. ``scripts/check_targets.py``,
 each. Runs 26 to 28 were the earlier sign-off and release checks of
 releases 1.0 to 2.0.
 
+Runs 47 and 48 built all five releases from one clean checkout beside the
+locked limits, pulled from commit fd533ee to 9546f24 before the ECO stages
+ran again (section 6). Releases 1.0 to 2.1 ended ``SIGNOFF PASS`` with 30,
+31, 30 and 30 checks and the same final DEFs as runs 26 and 35.
+
 Release 1.0's layout figures come from run 17 and were rebuilt unchanged in
-runs 20, 26 and 35. Release 1.1's come from run 20 and were rebuilt
+runs 20, 26, 35 and 48. Release 1.1's come from run 20 and were rebuilt
 unchanged in runs 26 and 35. Release 2.0's come from run 26 and were
 rebuilt unchanged in run 35. Release 2.1's come from run 35, whose last
 code change is commit 8ffe8f1.
@@ -360,14 +365,14 @@ The known weaknesses of the releases are listed below. None of them is a
 sign-off miss.
 
 * Function-mode setup margin is thin in every release, with +0.107,
-  +0.123, +0.064 and +0.078 ns at sign-off. The flow times releases 2.0
-  and 2.1 with the standard-cell Liberty that sign-off reads, and its
-  figures equal sign-off's. Releases 1.0 and 1.1 keep the kit's newer
+  +0.123, +0.064, +0.078 and +0.096 ns at sign-off. The flow times
+  releases 2.0 to 3.0 with the standard-cell Liberty that sign-off reads,
+  and its figures equal sign-off's. Releases 1.0 and 1.1 keep the kit's newer
   copy, which reads the loop 0.23 ns slower (block specification, section
   15.2), so that their databases rebuild equal. With the kit's copy,
-  release 2.1 reads -0.161 ns of setup and +0.069 ns on the loop, and
-  release 2.0 reads -0.127 and +0.102 ns (integration notes, sections 11.5
-  and 12.5).
+  release 2.1 reads -0.161 ns of setup and +0.069 ns on the loop,
+  release 2.0 reads -0.127 and +0.102 ns, and release 3.0 -0.138 and
+  -0.039 ns (integration notes, sections 11.5, 12.5 and 13.10).
 * The ECO stage's non-convergence of run 25 came from a fanout-9 net (an
   antenna diode counts as a load) that was split each round by a small
   buffer sized on an estimate across the bank column (run 29). Release 2.1

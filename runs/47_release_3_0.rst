@@ -109,3 +109,66 @@ routed ``core_clk`` slack within 0.10 ns, against 1.20 ns in release 2.1,
 whose repair at global route had left -0.924 ns. The reports hold the ten
 worst paths of each group, so the table gives worst slacks only, not an
 endpoint-by-endpoint difference as in run 23.
+
+Sign-off
+--------
+
+In run 48, releases 1.0, 2.0 and 2.1 ended::
+
+    SIGNOFF PASS cloncurry_sova: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS cloncurry_sova_150: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS cloncurry_sova_150_lp: 30 passed; not applicable: frozen, levels, faults, record
+
+with ``scripts/check_targets.py``, ``scripts/scan_shift_sim.py`` and
+``scripts/four_state_sim.py`` passing on each, their final DEFs equal to
+runs 26 and 35 (MD5 ``6da954e2...``, ``b0b671f1...`` and
+``511f6255...``), and their rows in ``runs/signoff.csv`` unchanged.
+Release 1.1's ``make eco-signoff``, on release 1.0's rebuilt database,
+ended::
+
+    SIGNOFF PASS cloncurry_sova_erasure: 31 passed; not applicable: levels, faults, record
+
+with its final DEF equal to run 26's (MD5 ``f882b173...``).
+
+Release 3.0's ``scripts/check_targets.py`` passed every target::
+
+    PASS skew         core_clk register skew 0.212 ns at slow, target 0.3
+    PASS insertion    core_clk mean insertion 2.170 ns at slow, target 2.2
+    PASS sram_lead    SRAM clocks 0.400 to 0.600 ns ahead of the register mean, target 0.3 to 0.8
+    PASS acs_slow     acs_loop worst setup slack 0.247 ns at the slow corner, target 0.23
+    PASS acs_fast     acs_loop worst setup slack 4.047 ns at the fast corner, target 0.00
+    check_targets: every target met
+
+and the scan shift and four-state simulations passed. Its sign-off at
+commit 9546f24 ended::
+
+    SIGNOFF FAIL cloncurry_sova_compact (not signed off): 27 passed; failed: drc, clocks, record; open: rebuilt; not applicable: frozen, levels, faults
+
+``drc``, ``clocks`` and ``record`` failed only on rows of ``tb/pending``
+under which nothing failed any more, and ``rebuilt`` stayed open on the
+views of run 44. Its figures were setup +0.096 ns, hold +0.032 ns, power
+70.03 mW (cells 39.49 mW, SRAMs 30.53 mW, clock network 11.24 mW), IR drop
+0.229% on ``VDD`` and 0.242% on ``VSS``, clock-pin slew 111.3 ps and port
+registers within 0.100 ns of the mean, with no DRC error and LVS clean.
+Commit 94ce210 committed run 48's views in ``views/3.0/``, its recorded
+figures in ``runs/signoff.csv`` and an empty ``tb/pending``. A clean clone
+at that commit beside the locked limits, with a copy of run 48's release
+3.0 build folder, rebuilt nothing but the source copy (its inputs now
+held the empty list), whose files came out the same. Its
+``make compact-signoff`` passed ``scripts/check_targets.py`` and the scan
+shift and four-state simulations again, rewrote the same 17 rows of
+``runs/signoff.csv``, and ended::
+
+    SIGNOFF PASS cloncurry_sova_compact: 30 passed; not applicable: frozen, levels, faults, record
+
+Its release check, ``signoff run signoff/cloncurry_sova_compact.toml
+--release`` with its own output folder, ended::
+
+    PASS  rebuilt      5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cloncurry_sova_compact: 31 passed; not applicable: frozen, levels, faults
+
+A first start of the release check beside ``make compact-signoff`` read
+the source copy while that target was writing it, and its bench stopped on
+a missing vector file; it was stopped and started again once the copy was
+written.

@@ -79,14 +79,16 @@ limits at commit fd533ee, built all five configurations, and run 48 is
 that clone pulled to commit 9546f24, whose only change to a stage was the
 ECO's stop: each stage compares its inputs by content, so synthesis to
 detailed routing were up to date and every ECO stage and all after it
-ran at 9546f24. Releases 1.0, 2.0 and 2.1 ended `SIGNOFF PASS` with 30
-checks and the final DEFs of runs 26 and 35. Release 3.0's build met
+ran at 9546f24. Releases 1.0, 1.1, 2.0 and 2.1 ended `SIGNOFF PASS`
+with 30, 31, 30 and 30 checks and the final DEFs of runs 26 and 35. Release 3.0's build met
 every target of `scripts/check_targets.py` (skew 0.212 ns, loop
 +0.247 ns at slow), and its sign-off failed only on the stale rows of
 `tb/pending` and on the old views. With its views committed and the list
 emptied (commit 94ce210), `make compact-signoff` on the same build
-ended `SIGNOFF_COMPACT_VERDICT`, and its release check ended
-`SIGNOFF_RELEASE_VERDICT`. Workload power is 70.03 mW against the limit
+ended `SIGNOFF PASS cloncurry_sova_compact: 30 passed; not applicable:
+frozen, levels, faults, record`, and its release check ended `SIGNOFF
+PASS cloncurry_sova_compact: 31 passed; not applicable: frozen, levels,
+faults`. Workload power is 70.03 mW against the limit
 of 70.79 mW. The runs' records give the figures.
 
 ## Open items
@@ -95,9 +97,9 @@ of 70.79 mW. The runs' records give the figures.
   commit fd533ee to 9546f24 before its ECO stages ran again; a single
   clean build at one commit from synthesis to sign-off has not been run
   for it. Its power margin is 0.76 mW.
-- RELEASE_11_STATUS
 - Setup margin in function mode is thin (+0.064 to +0.123 ns), and the
-  kit's newer Liberty reads it negative for releases 2.0 and 2.1.
+  kit's newer Liberty reads it negative for releases 2.0 to 3.0, and
+  release 3.0's loop at -0.039 ns.
 - Density is outside sign-off's DRC, and the block has no fill, so the
   chip's fill must cover its area.
 - The block has 19,805 logic cells at U = 32 (releases 2.1 and 3.0
@@ -124,8 +126,9 @@ simulations and flows through placement:
 2.1's, so their unit benches and four-state simulation run once, and
 release 3.0's flow through placement takes the place of release 2.0's,
 which differs from release 2.1's only in settings. A clean run of
-`.ci/run` with an empty `HOME` took 16.8 minutes at commit 1ee9235 on a
-busy machine.
+`.ci/run` with an empty `HOME` took 26 minutes at commit 7d85657, at a
+lower priority beside four sign-off runs, and 16.8 minutes at commit
+1ee9235 on a less busy machine.
 
     make              # synthesis to placement and its picture
     make views        # every stage to GDS, then the hand-off views and their check
