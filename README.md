@@ -126,9 +126,9 @@ simulations and flows through placement:
 2.1's, so their unit benches and four-state simulation run once, and
 release 3.0's flow through placement takes the place of release 2.0's,
 which differs from release 2.1's only in settings. A clean run of
-`.ci/run` with an empty `HOME` took 26 minutes at commit 7d85657, at a
-lower priority beside four sign-off runs, and 16.8 minutes at commit
-1ee9235 on a less busy machine.
+`.ci/run` with an empty `HOME` passed in 20 minutes at commit 27aa14e,
+and in 26 minutes at commit 7d85657 at a lower priority beside four
+sign-off runs.
 
     make              # synthesis to placement and its picture
     make views        # every stage to GDS, then the hand-off views and their check
