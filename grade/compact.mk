@@ -5,7 +5,7 @@
 
 COMPACT_BUILD   := build/compact
 COMPACT_SOURCE  := $(COMPACT_BUILD)/src
-COMPACT_PATCHES := eco/erasure.patch grade/power.patch
+COMPACT_PATCHES := eco/erasure.patch grade/power.patch grade/reset_domains.patch
 COMPACT_PERIOD  := 6.66
 COMPACT_SIGNOFF := signoff/cloncurry_sova_compact.toml
 COMPACT_VARS    := BUILD=$(COMPACT_BUILD) DFT_BUILD=$(COMPACT_BUILD)/dft DESIGN_JSON=$(COMPACT_SOURCE)/design.json \
