@@ -24,10 +24,13 @@ error counters run in the core domain and are copied into hold registers on
 request, from which the ring reads them. Each clock domain has its own reset,
 and either can be reset while the other runs.
 
-Every rule below is stated at the rising clock edges. Where a rule names a
-bound in clock periods, metastability resolution in a synchronizer can add
-one period of the receiving clock in silicon. Simulation shows the bound
-exactly.
+Every rule below is stated at the rising clock edges. An output carries a
+value at an edge when its port register loaded the value at the edge
+before, so a receiver samples it at that edge. Where a rule names a bound in
+clock periods, metastability resolution in a synchronizer can add one period
+of the receiving clock in silicon. Simulation shows the bound exactly.
+``core_clk`` may run slower than its rated frequency, also slower than
+``ring_clk``, and every bound then holds in periods of each clock.
 
 2 Ports
 =======
@@ -207,11 +210,14 @@ in reset, are not used. Step *n* carries :math:`y_{2n}` on ``sample_0`` and
 says that bit :math:`a_{2n}` is the first bit of a block.
 
 Marks are ignored after a core reset until the configuration has been
-applied in the core (section 6.5). That happens at most 5 ``ring_clk``
-periods plus 7 ``core_clk`` periods after ``core_rst_n`` rises (250 ns at
-the nominal clocks), provided that the ring is out of reset. While the ring
-is held in reset no configuration is applied, so marks stay ignored. STATUS
-bit 1 tells the drive controller that the configuration has been applied.
+applied in the core (section 6.5). A mark is judged at the survivor writer,
+so a mark sampled at edge *t* is accepted if the configuration was applied
+at edge *t* + 6 or earlier. The configuration is applied at most 5
+``ring_clk`` periods plus 7 ``core_clk`` periods after ``core_rst_n`` rises
+(250 ns at the nominal clocks), provided that the ring is out of reset.
+While the ring is held in reset no configuration is applied, so marks stay
+ignored. STATUS bit 1 tells the drive controller that the configuration has
+been applied.
 
 The early decisions of step *n* are the bits :math:`a_{2n}` on
 ``early_bits[0]`` and :math:`a_{2n+1}` on ``early_bits[1]``, with
@@ -236,8 +242,8 @@ flip set of the correction is the CONTROL value applied in the core when the
 block's analysis begins.
 
 The decoded latency is the number of ``core_clk`` cycles from the edge at
-which step *n* is at the sample ports to the edge at which it is on the
-decoded output. It is a constant of the design, 3S + 121 cycles, which is
+which step *n* is at the sample ports to the edge at which the decoded
+output carries it. It is a constant of the design, 3S + 121 cycles, which is
 841 cycles at U = 32 (S = 240).
 
 Release 2.0, the 150 MHz grade, has the same latencies in cycles: 10 cycles
@@ -383,8 +389,11 @@ Bit    Name                1 when
 2      CAPTURE_PENDING     a capture request has not yet been acknowledged
 =====  ==================  ===================================================
 
-CONFIG_APPLIED reads 0 at the first three decision edges after a CONTROL
-write's decision edge and while CORE_RESET is 1.
+CONFIG_APPLIED reads 0 from the fall of ``core_rst_n`` on, at F1 and F2 as
+well (section 8.2), and at the first three ``ring_clk`` edges after a
+CONTROL write's decision edge. It reads 1 at every decision edge more than
+3 ``ring_clk`` periods after the configuration is applied (sections 3, 6.5,
+8.1 and 10.3), unless a later write or reset has made a transfer wait.
 
 6.4 Capture and held counters
 -----------------------------
@@ -392,7 +401,10 @@ write's decision edge and while CORE_RESET is 1.
 Four 16-bit counters in the core domain count the blocks decoded, the blocks
 corrected, the blocks failed and the sync faults. Each counts the one-cycle
 pulses of its event sampled at ``core_clk`` edges, wraps from 0xFFFF to 0,
-and is cleared by the core reset only.
+and is cleared by the core reset only. A block is counted, with its
+corrected or failed event, at the edge at which the decoded output carries
+its first step. A sync fault is counted at the eighth ``core_clk`` edge
+after the edge that takes the sample pair of its step.
 
 A done write to CAPTURE with bit 0 set requests a capture, and CAPTURE_PENDING
 is 1 from its decision edge on. The core copies all four counters into their
@@ -401,7 +413,7 @@ the number of pulses, modulo 65536, sampled at edges after the last core
 reset and before the copy edge. A pulse sampled at the copy edge itself is
 counted after the copy and appears in the next capture. The acknowledge
 returns to the ring after the copy, and CAPTURE_PENDING reads 1 at the two
-decision edges after the request's decision edge and 0 at every decision
+``ring_clk`` edges after the request's decision edge and 0 at every decision
 edge more than 3 ``ring_clk`` periods plus 3 ``core_clk`` periods after it.
 A counter read answered busy is repeated.
 
@@ -421,7 +433,8 @@ Only one transfer is in flight at a time. A transfer starts at the first
 ring edge at which a transfer is waiting, none is in flight and the node
 sees the core out of reset. A transfer is waiting after every CONTROL write
 and after either reset ends, so the core always receives the whole
-configuration again.
+configuration again. After a core reset the transfer starts at R5 at the
+earliest (section 8.2).
 
 When no transfer is in flight, the written value is applied in the core at
 most 1 ``ring_clk`` period plus 7 ``core_clk`` periods after the write's
@@ -473,9 +486,8 @@ register or resource. A is the first event, B the one that meets it.
        core.
    * - Core reset asserted
      - Access to a core register
-     - Refused from the third ring edge after the reset is first sampled
-       (F3) to R4 (section 8.2). At F1 and F2 the access is decided as if
-       the core ran.
+     - Refused from F3 to R4 (section 8.2). At F1 and F2 the access is
+       decided as if the core ran.
    * - Core reset asserted
      - Capture pending, or a capture request decided at F1 or F2
      - The request is cancelled and CAPTURE_PENDING clears at once. The hold
@@ -555,9 +567,10 @@ early and decoded outputs
 8.2 Core reset alone
 --------------------
 
-Let F1 be the first rising edge of ``ring_clk`` at which ``core_rst_n`` is
-sampled low, and R1 the first rising edge of ``ring_clk`` at which
-``core_rst_n`` is high again. The node sees the core in reset at every
+Let F1 be the first rising edge of ``ring_clk`` after ``core_rst_n`` falls,
+and R1 the first rising edge of ``ring_clk``, from F1 on, at which
+``core_rst_n`` is high. A reset pulse that no ``ring_clk`` edge samples low
+has R1 = F1. The node sees the core in reset at every
 decision edge from F3 to R4, inclusive. An access to a core register decided
 there is refused and STATUS reads CORE_RESET = 1. Decision edges up to F2 and
 from R5 on see the core out of reset. A counter read whose data byte is at
@@ -716,14 +729,14 @@ applied, so no block is framed with the reset value.
 Section 4 holds, with one addition. The block's ERASE_FAILED value is the
 one applied in the core when the block's analysis begins, by the same rule
 as the largest flip set, and both change at the same block boundary. For a
-word applied at edge A, a block whose first step is on the decoded port
-from edge A + 104 on uses the new values, and a block whose first step is
-there at edge A + 103 or earlier uses the old ones. Under a value of 1, every step of a block that is
-output with ``decoded_block_failed`` high carries 0 on both
-``decoded_reliability_0`` and ``decoded_reliability_1``. This includes a
-block cut short by a restart. Passed and corrected blocks keep their
-reliabilities. Bits, flags, the decoded latency and the early decisions are
-unchanged.
+word applied at edge A, a block whose first step is loaded into the decoded
+port registers at edge A + 104 or later uses the new values, and a block
+whose first step is loaded at A + 103 or earlier uses the old ones. Under a
+value of 1, every step of a block that is output with
+``decoded_block_failed`` high carries 0 on both ``decoded_reliability_0``
+and ``decoded_reliability_1``. This includes a block cut short by a
+restart. Passed and corrected blocks keep their reliabilities. Bits, flags,
+the decoded latency and the early decisions are unchanged.
 
 10.5 Requests that meet
 -----------------------

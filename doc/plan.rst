@@ -476,8 +476,8 @@ later, 103 edges after its analysis began.
 --------------
 
 Latencies are counted in core cycles from the rising edge that takes a
-sample pair into the port register. The pipeline gives the figures in the
-following table.
+sample pair into the port register to the edge at which the output carries
+the result. The pipeline gives the figures in the following table.
 
 =====================================  ===========================  ===========
 Path                                   Cycles                       At U = 32
