@@ -123,13 +123,26 @@ The findings and their present state are listed in the following table.
        core reset just before a ring edge can reach some flip-flops of the
        node and not others, so the node returns a wrong status or blocks
        the ring. The core reads the ring reset the same way.
-     - The asynchronously asserted outputs only clear flip-flops. Logic
-       reads the other domain's reset state through a two-stage
-       synchronizer on its own clock, and an access in flight at a core
-       reset ends as the interface document states.
-     - Register-ring unit bench (resets of each domain in mid-traffic);
-       testbench runs ``core_reset`` and ``ring_reset``; the crossings
-       check of sign-off on the netlist.
+     - Logic reads the other domain's reset state through a two-stage
+       synchronizer on its own clock. In release 3.0 a reset clears at once
+       only flip-flops whose readers it also clears: the node's copy of the
+       configuration handshake clears from ``core_ready`` at F3, a core
+       reset leaves the capture handshake alone and a pending copy waits
+       for the core, and the hold and shadow gates are enabled from the
+       flip-flops ``hold_load`` and ``config_capture``, which either reset
+       clears. The interface datasheet, sections 6.3, 7, 8.2 and 9, gives
+       when CAPTURE_PENDING and each handshake clear. Releases 1.0 to 2.1
+       clear the node's end of each handshake with the core reset's
+       synchronizer and decode both enables from flip-flops that the
+       resets clear, so a reset can still change what the node's outcome
+       and output registers and the two gates sample.
+     - Register-ring unit bench (resets of each domain in mid-traffic, and
+       on release 3.0's sources a check at every reset fall, with the
+       clears taken one at a time, that no input of a register or gate
+       that the reset does not clear changes, which fails on release
+       2.1's register ring); testbench runs ``core_reset`` and
+       ``ring_reset``; the crossings check of sign-off on the netlist,
+       which does not judge reset-domain crossings.
    * - R14
      - medium
      - After a core reset alone the core frames at the first mark, while

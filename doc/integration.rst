@@ -552,9 +552,11 @@ edges are named as in the interface datasheet, section 8.
      - E1, the first rising edge of ``core_clk`` with ``core_rst_n`` high
      - The sample pair at E3 is step 0. Sync marks are ignored until the
        configuration has been applied, at most 5 ring periods and 7 core
-       periods (250 ns) after ``core_rst_n`` rises.
+       periods (250 ns) after ``core_rst_n`` rises, and in release 3.0
+       5 ring periods and 8 core periods (253 ns).
    * - ``core_rst_n``, ring side
-     - R1, the first rising edge of ``ring_clk`` with ``core_rst_n`` high
+     - R1, the first rising edge of ``ring_clk``, from F1 on, with
+       ``core_rst_n`` high
      - Core registers are refused up to R4. A counter read whose data byte
        is at R5 is the first that is served.
    * - ``ring_rst_n``
@@ -569,7 +571,12 @@ nodes. A ring reset alone holds ``ring_out_valid`` and ``ring_out_data`` at
 0 and drops the bytes on the ring input, while decoding goes on. After
 either reset ends, the node sends the whole configuration to the core
 again. The interface datasheet, section 8, gives the effect on every
-register, counter and port.
+register, counter and port. In releases 1.0 to 2.1 a core reset that
+falls within the setup and hold window of a ``ring_clk`` edge can corrupt
+the ring answer decided there, and either reset can pass a clock pulse to
+the hold registers after an odd number of captures (block specification,
+section 17.13). Release 3.0 has neither fault, so a chip that may reset
+one domain while the other runs should take release 3.0.
 
 7 Scan
 ======
@@ -1573,9 +1580,14 @@ function, the register map, the clocks, the port budgets and the power
 limit of 70.79 mW on the workload run are release 2.1's, and the latencies
 in cycles are release 1.1's, as the interface datasheet, section 4, gives
 them. Release 3.0 is built into ``build/compact/`` from release 2.1's
-sources with the settings ``flow/settings_compact.tcl``, which read release
-2.1's. Its floorplan, pin places, power grid and clock distribution are new
-(Cloncurry-SOVA block specification, section 17).
+sources with the register ring's reset crossings mended, with the settings
+``flow/settings_compact.tcl``, which read release 2.1's. Its floorplan, pin
+places, power grid and clock distribution are new (Cloncurry-SOVA block
+specification, section 17). The mend changes, for the drive controller,
+when CAPTURE_PENDING and CONFIG_APPLIED clear at a core reset, lets a
+capture that meets a core reset be copied once the core runs again, and
+adds one ``core_clk`` period to the bounds of each capture and transfer
+(interface datasheet, sections 6 to 9).
 
 What changes for the chip is given in the following table, at the slow
 corner where no corner is named.
@@ -1590,8 +1602,8 @@ Ring pins                                      x 1,127.52 to 1,173.12  x 798.72 
 TopMetal1 straps, ``VDD`` and ``VSS``          23 and 25               20 and 20
 Chip's TopMetal2 straps, ``VDD`` and ``VSS``   16 and 17               14 and 15
 Feed points, ``VDD`` and ``VSS``               368 and 395             280 and 300
-Standard cells after synthesis                 22,531                  22,531
-Flip-flops                                     3,507                   3,507
+Standard cells after synthesis                 22,531                  22,477
+Flip-flops                                     3,507                   3,510
 =============================================  ======================  ======================
 
 The measured figures of this section are those of run 48, the release

@@ -29,8 +29,9 @@ value at an edge when its port register loaded the value at the edge
 before, so a receiver samples it at that edge. Where a rule names a bound in
 clock periods, metastability resolution in a synchronizer can add one period
 of the receiving clock in silicon. Simulation shows the bound exactly.
-``core_clk`` may run slower than its rated frequency, also slower than
-``ring_clk``, and every bound then holds in periods of each clock.
+``core_clk`` may run slower than its rated frequency, down to a tenth of
+it and so below ``ring_clk``, and every bound then holds in periods of each
+clock.
 
 2 Ports
 =======
@@ -213,8 +214,10 @@ Marks are ignored after a core reset until the configuration has been
 applied in the core (section 6.5). A mark is judged at the survivor writer,
 so a mark sampled at edge *t* is accepted if the configuration was applied
 at edge *t* + 6 or earlier. The configuration is applied at most 5
-``ring_clk`` periods plus 7 ``core_clk`` periods after ``core_rst_n`` rises
-(250 ns at the nominal clocks), provided that the ring is out of reset.
+``ring_clk`` periods plus 8 ``core_clk`` periods after ``core_rst_n`` rises
+(253 ns with ``core_clk`` at 6.66 ns), provided that the ring is out of
+reset. In releases 1.0 to 2.1 the bound is 5 ``ring_clk`` periods plus 7
+``core_clk`` periods (250 ns with ``core_clk`` at 7.14 ns).
 While the ring is held in reset no configuration is applied, so marks stay
 ignored. STATUS bit 1 tells the drive controller that the configuration has
 been applied.
@@ -386,14 +389,17 @@ Bit    Name                1 when
 0      CORE_RESET          the node sees the core in reset (section 8.2)
 1      CONFIG_APPLIED      the core is seen out of reset, no transfer is in
                            flight and none is waiting
-2      CAPTURE_PENDING     a capture request has not yet been acknowledged
+2      CAPTURE_PENDING     the core is seen out of reset and a capture
+                           request has not yet been acknowledged
 =====  ==================  ===================================================
 
-CONFIG_APPLIED reads 0 from the fall of ``core_rst_n`` on, at F1 and F2 as
-well (section 8.2), and at the first three ``ring_clk`` edges after a
-CONTROL write's decision edge. It reads 1 at every decision edge more than
-3 ``ring_clk`` periods after the configuration is applied (sections 3, 6.5,
-8.1 and 10.3), unless a later write or reset has made a transfer wait.
+CONFIG_APPLIED reads 0 while CORE_RESET is 1 and at the first three
+``ring_clk`` edges after a CONTROL write's decision edge. It reads 1 at
+every decision edge more than 3 ``ring_clk`` periods after the configuration
+is applied (sections 3, 6.5, 8.1 and 10.3), unless a later write or reset
+has made a transfer wait. In releases 1.0 to 2.1 CONFIG_APPLIED reads 0 from
+the fall of ``core_rst_n`` on, at F1 and F2 as well, and CAPTURE_PENDING
+reads 0 from that fall until the next request.
 
 6.4 Capture and held counters
 -----------------------------
@@ -414,8 +420,10 @@ reset and before the copy edge. A pulse sampled at the copy edge itself is
 counted after the copy and appears in the next capture. The acknowledge
 returns to the ring after the copy, and CAPTURE_PENDING reads 1 at the two
 ``ring_clk`` edges after the request's decision edge and 0 at every decision
-edge more than 3 ``ring_clk`` periods plus 3 ``core_clk`` periods after it.
-A counter read answered busy is repeated.
+edge more than 3 ``ring_clk`` periods plus 4 ``core_clk`` periods after it
+(3 ``core_clk`` periods in releases 1.0 to 2.1). A request that meets a core
+reset is copied once the core runs again (section 7). A counter read
+answered busy is repeated.
 
 Hold registers have no reset and change only at a copy edge. A counter read
 returns the value held at its decision edge, so the low and high bytes of a
@@ -437,8 +445,10 @@ configuration again. After a core reset the transfer starts at R5 at the
 earliest (section 8.2).
 
 When no transfer is in flight, the written value is applied in the core at
-most 1 ``ring_clk`` period plus 7 ``core_clk`` periods after the write's
-decision edge (90 ns at the nominal clocks).
+most 1 ``ring_clk`` period plus 8 ``core_clk`` periods after the write's
+decision edge (93 ns with ``core_clk`` at 6.66 ns). In releases 1.0 to 2.1
+the bound is 1 ``ring_clk`` period plus 7 ``core_clk`` periods (90 ns with
+``core_clk`` at 7.14 ns).
 
 7 Requests that meet
 ====================
@@ -490,9 +500,13 @@ register or resource. A is the first event, B the one that meets it.
        decided as if the core ran.
    * - Core reset asserted
      - Capture pending, or a capture request decided at F1 or F2
-     - The request is cancelled and CAPTURE_PENDING clears at once. The hold
-       registers keep the values of the last completed copy, or hold the
-       new copy if it was made before the reset.
+     - The copy waits for the core. It is made at the first copy edge
+       after the core reset ends, so the held values count the pulses
+       since that reset (section 6.4), unless it was made before the
+       reset. CAPTURE_PENDING reads 0 from F3 to R4 and 1 after that until
+       the acknowledge returns. In releases 1.0 to 2.1 the request is
+       cancelled, CAPTURE_PENDING clears when ``core_rst_n`` falls, and the
+       hold registers keep the values of the last completed copy.
    * - Core reset asserted
      - Transfer in flight
      - Abandoned. The core returns to its reset configuration, and the
@@ -558,8 +572,9 @@ Counters                       keep counting
 Hold registers                 unchanged, unless a capture was cut
                                (section 7)
 Applied configuration          kept until the resent configuration (3) is
-                               applied, at most 5 ``ring_clk`` periods plus 7
+                               applied, at most 5 ``ring_clk`` periods plus 8
                                ``core_clk`` periods after ``ring_rst_n`` rises
+                               (7 in releases 1.0 to 2.1)
 Framing enable, sample port,   unaffected; decoding continues
 early and decoded outputs
 =============================  ===============================================
@@ -574,8 +589,17 @@ has R1 = F1. The node sees the core in reset at every
 decision edge from F3 to R4, inclusive. An access to a core register decided
 there is refused and STATUS reads CORE_RESET = 1. Decision edges up to F2 and
 from R5 on see the core out of reset. A counter read whose data byte is at
-R5 is the first that is served after the core reset. Both ends of each
-handshake clear at once when ``core_rst_n`` falls.
+R5 is the first that is served after the core reset, unless a capture that
+met the reset is still pending, which answers busy.
+
+When ``core_rst_n`` falls, the core's end of the configuration handshake and
+the request line to it clear at once. The node's own copy of that handshake
+clears at F3, when the node first sees the core in reset, and a transfer
+then waits until R5. The capture handshake is not cleared by a core reset,
+and a pending capture is copied once the core runs again. The node reads
+the core reset only through ``u_core_ready_sync``, so an access decided at
+F1 or F2 is decided as if the core ran. In releases 1.0 to 2.1 both ends of each handshake clear at once when
+``core_rst_n`` falls.
 
 The effect of a core reset alone is listed in the following table.
 
@@ -585,13 +609,13 @@ Item                           Effect
 Ring node, ring ports          unaffected; frames for other nodes pass
 CONTROL, IDENTITY              unaffected and accessible
 STATUS                         CORE_RESET 1 from F3 to R4; CAPTURE_PENDING
-                               0; CONFIG_APPLIED 0 until the configuration
-                               has been sent again
+                               0 from F3 to R4; CONFIG_APPLIED 0 from F3
+                               until the configuration has been sent again
 CAPTURE, held counter reads    refused from F3 to R4
-Capture request                cancelled
+Capture request                copied once the core runs again (section 7)
 Counters                       cleared; count again from E3
-Hold registers                 unchanged, unless a capture was cut
-                               (section 7)
+Hold registers                 unchanged, except by a capture that waited
+                               for the reset or one that it cut (section 7)
 Applied configuration          3 (correction on, largest flip set 3) until
                                the resent CONTROL value is applied
 Framing enable                 0 until the resent configuration is applied
@@ -625,8 +649,8 @@ Instance names are those inside ``register_ring``.
    * - ``core_rst_n``
      - to ring
      - reset synchronizer
-     - ``u_core_reset_to_ring``; its output clears the ring side of both
-       handshakes
+     - ``u_core_reset_to_ring``; its output clears only
+       ``config_request_core``
    * - ``ring_rst_n``
      - to core
      - reset synchronizer
@@ -640,7 +664,7 @@ Instance names are those inside ``register_ring``.
      - to core
      - synchronizer
      - ``u_ring_ready_sync``
-   * - ``config_request``
+   * - ``config_request_core``
      - to core
      - synchronizer
      - ``u_config_request_sync``
@@ -648,7 +672,7 @@ Instance names are those inside ``register_ring``.
      - to core
      - qualified
      - shadow register behind ``u_shadow_gate``, enabled from
-       ``u_config_request_sync``
+       ``config_capture`` after ``u_config_request_sync``
    * - ``config_acknowledge``
      - to ring
      - synchronizer
@@ -666,6 +690,16 @@ Instance names are those inside ``register_ring``.
      - qualified
      - read select gated by ``u_capture_acknowledge_sync`` and
        ``u_core_ready_sync``
+
+A reset clears at once only registers whose readers it also clears, apart
+from the first stage of a synchronizer. The hold registers and the shadow
+register have no reset. Their gates are enabled from the flip-flops
+``hold_load`` and ``config_capture``, which either reset clears, so a reset
+changes an enable only at a copy or capture edge that it cuts (section 7).
+In releases 1.0 to 2.1 the node's end of each handshake is cleared by
+``u_core_reset_to_ring`` as well, so a core reset changes, asynchronously,
+what the node's outcome and output registers sample, and both enables are
+decoded from flip-flops that the resets clear.
 
 10 Release 1.1
 ==============

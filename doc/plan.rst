@@ -1374,8 +1374,9 @@ whose slot for the detector is at most 80% of release 1.0's die area and
 still a 1.4:1 rectangle, with the same pin edges and layers. Its function,
 clock (6.66 ns), power limit (70.79 mW on the workload run) and every other
 target are release 2.1's. Its sources are release 2.1's (release 1.1's
-patched copy with the power patch), and its floorplan, pin placement, power
-grid and clock distribution are new. Its settings are
+patched copy with the power patch) with the register ring's reset crossings
+mended (section 17.13), and its floorplan, pin placement, power grid and
+clock distribution are new. Its settings are
 ``flow/settings_compact.tcl``, which reads release 2.1's, and every script
 change that could move releases 1.0 to 2.1 stands behind a setting whose
 default keeps them.
@@ -1770,3 +1771,39 @@ early-decision port registers and DRC. The 2.0 um halo (section 17.5) and
 the foot's clock cells kept in place removed the last two (run 46), and
 the ECO's branch balance and its stop on the loop's margin (section 17.10)
 the first. The run records give the causes and figures.
+
+17.13 Reset crossings of the register ring
+------------------------------------------
+
+Either reset may assert at any time, and a reset that clears some
+flip-flops reaches them at slightly different times. A register or clock
+gate that a reset does not clear must therefore never sample a signal that
+this reset changes at once. Sign-off's crossings check does not judge
+reset-domain crossings, so the rule is kept by the RTL and checked by the
+register-ring unit bench. Releases 1.0 to 2.1 break it in three places:
+
+- The node's end of each handshake is cleared by the core reset's
+  synchronizer, which asserts at once, while the node's outcome and output
+  registers, which only the ring reset clears, read it through
+  ``capture_pending``, ``config_in_flight`` and ``config_applied``. A core
+  reset just before a ring edge can turn a read that should be done into
+  a mix of done, busy and a code that does not exist.
+- The hold gate's enable is the exclusive-or of two flip-flops that both
+  resets clear, so either reset can pass a clock pulse to the 64 hold
+  registers, which have no reset, after an odd number of captures.
+- The shadow gate's enable is decoded in the same way.
+
+Release 3.0 applies its own patch, ``grade/reset_domains.patch``, after
+the power patch. The node's copy of the configuration handshake
+(``config_request`` and ``config_dirty``) is cleared and set from
+``core_ready`` at F3, and a separate request line to the core
+(``config_request_core``) is cleared at once with the core's end, so a
+short core reset leaves no stale request at the core. A core reset leaves
+the capture handshake alone: the copy of a pending capture waits until the
+core runs again and counts the pulses since the reset. The hold and shadow
+gates are enabled from the flip-flops ``hold_load`` and ``config_capture``,
+which either reset clears and which change only at a copy or capture edge
+that a reset cuts. CAPTURE_PENDING is shown only while the node sees the
+core out of reset. The two enable flip-flops add one ``core_clk`` period
+to each capture and each configuration transfer, so the bounds of the
+interface datasheet, sections 3, 6.4 and 6.5, grow by one period.
