@@ -15,6 +15,15 @@ COMPACT_VARS    := BUILD=$(COMPACT_BUILD) DFT_BUILD=$(COMPACT_BUILD)/dft DESIGN_
 # The grade's targets as compact-*, on release 2.1's sources
 $(eval $(call grade_targets,compact,COMPACT))
 
+# ---------------------------------------------------------------- Ring node ---
+# The register-ring unit bench on release 3.0's sources, and the same bench
+# on release 2.1's register ring, which it must fail on the reset crossings
+.PHONY: compact-test-ring
+compact-test-ring: compact-source lp-source
+	$(MAKE) -C $(COMPACT_SOURCE)/tests/unit/register_ring test
+	$(MAKE) -C $(COMPACT_SOURCE)/tests/unit/register_ring test-unmended \
+	  RING_RTL=$(abspath $(LP_SOURCE))/rtl/register_ring.sv
+
 # ---------------------------------------------------------------- Supply ------
 # Feed points at the chip's TopVia2 crossings over the compact outline
 COMPACT_POWER := signoff/cloncurry_sova_compact_power.toml
