@@ -116,7 +116,7 @@ reason = "test_mode bypasses the reset synchronizers while shifting; the resets 
 # cover.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_register_ring.config_request", "u_register_ring.config_acknowledge",
+from   = ["u_register_ring.config_request_core", "u_register_ring.config_acknowledge",
           "u_register_ring.capture_request", "u_register_ring.capture_acknowledge"]
 reason = "toggle handshakes of the configuration transfer and the counter capture (u_config_request_sync, u_config_acknowledge_sync, u_capture_request_sync, u_capture_acknowledge_sync)"
 
@@ -125,7 +125,7 @@ reason = "toggle handshakes of the configuration transfer and the counter captur
 scheme = "qualified"
 from   = ["u_register_ring.transfer_max_flips", "u_register_ring.transfer_erase_failed"]
 to     = ["u_register_ring.shadow_max_flips", "u_register_ring.shadow_erase_failed"]
-reason = "the ring holds transfer_max_flips from the request toggle until the acknowledge; the core shadow register's clock gate opens only on the edge that u_config_request_sync reports"
+reason = "the ring holds transfer_max_flips from the request toggle until the acknowledge; the core shadow register's clock gate opens only on the edge after u_config_request_sync reports the toggle (config_capture)"
 
 [[crossing]]
 scheme = "qualified"
