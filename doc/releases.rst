@@ -364,6 +364,25 @@ are committed in ``views/3.0/``. It is built by
 The known weaknesses of the releases are listed below. None of them is a
 sign-off miss.
 
+* Releases 1.0 to 2.1 keep the reset-domain fault of the register ring
+  (block specification, section 17.13). A core reset that falls within
+  the setup and hold window of a ``ring_clk`` edge can change, at once,
+  what the node's outcome and output registers take there, so the answer
+  decided at that edge can mix the held byte with 0x00 and return 0x00,
+  0x04 or 0x05 as its status. After an odd number of captures either reset
+  can pass a whole or a runt clock pulse to the hold registers. Release 3.0
+  mends it. Sign-off's crossings check does not judge reset-domain
+  crossings, so the mend rests on the RTL and on the register-ring unit
+  bench, whose check compares the inputs of the registers and gates that
+  each reset does not clear, by 29 names listed in the bench, and clears
+  the handshake flip-flops one at a time to stand in for reset-tree skew.
+  The check is a simulation at the register level, and the list is kept by
+  hand. On release 2.1's ring node it fails in all five runs.
+* In release 3.0 a capture that meets a core reset is copied once the core
+  runs again, where releases 1.0 to 2.1 cancel it, and each capture and
+  configuration transfer takes one ``core_clk`` period more (interface
+  datasheet, sections 6 and 7).
+
 * Function-mode setup margin is thin in every release, with +0.107,
   +0.123, +0.064, +0.078 and +0.096 ns at sign-off. The flow times
   releases 2.0 to 3.0 with the standard-cell Liberty that sign-off reads,

@@ -122,10 +122,13 @@ simulations and flows through placement:
 `make test-eco eco-test-units eco-four-state` (release 1.1),
 `make grade-test grade-test-units grade-four-state` (2.0),
 `make lp-test lp-test-units lp-four-state lp-ci` (2.1) and
-`make compact-test compact-ci` (3.0). Release 3.0's sources are release
-2.1's, so their unit benches and four-state simulation run once, and
-release 3.0's flow through placement takes the place of release 2.0's,
-which differs from release 2.1's only in settings. A clean run of
+`make compact-test compact-test-ring compact-four-state compact-ci` (3.0).
+Release 3.0's sources differ from release 2.1's only in the register ring,
+so its other unit benches run once, and `compact-test-ring` runs the
+register-ring unit bench on release 3.0's sources and again on release
+2.1's ring node, where its reset-crossing check must fail. Release 3.0's
+flow through placement takes the place of release 2.0's, which differs
+from release 2.1's only in settings. A clean run of
 `.ci/run` with an empty `HOME` passed in 20 minutes at commit 27aa14e,
 and in 26 minutes at commit 7d85657 at a lower priority beside four
 sign-off runs.
@@ -159,4 +162,4 @@ SG13G2 kit under `$PDK_ROOT`.
 | `doc/` | specification, interface datasheet, design review, integration notes, releases |
 | `views/` | release 1.0's abstract and slow and fast Liberty; later releases' in `views/1.1/`, `views/2.0/`, `views/2.1/` and `views/3.0/` |
 | `eco/` | release 1.1's RTL, model and test patch, its stages and make targets |
-| `grade/` | releases 2.0 to 3.0: make targets (`grade.mk`, `lp.mk`, `compact.mk`), release 2.1's power patch |
+| `grade/` | releases 2.0 to 3.0: make targets (`grade.mk`, `lp.mk`, `compact.mk`), release 2.1's power patch, release 3.0's reset-crossing patch |
