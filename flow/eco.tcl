@@ -463,6 +463,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   puts "ECO: round $round, [llength $locked] cells held, wires of $touched nets removed"
   global_route -end_incremental
+  write_db $build/eco_unrouted$round.odb
   detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
   set antenna_nets [route_antennas]
   set database $build/eco_round$round.odb
