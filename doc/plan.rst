@@ -1443,18 +1443,18 @@ parity postprocessor in the middle of the region to each macro.
 The macros stand as listed in the following table (die coordinates of the
 lower left corner).
 
-=============  ======  =================  ===================================
-Macro          Orient  Place (um)         Faces
-=============  ======  =================  ===================================
-``bank0_low``  R0      10.08, 966.79      bank 0's channel, 887.41 to 966.79
-``bank0_high`` MX      10.08, 768.63      bank 0's channel
-``bank1_low``  R0      10.08, 639.85      bank 1's channel, 560.47 to 639.85
-``bank1_high`` MX      10.08, 441.69      bank 1's channel
-``bank2_low``  R0      10.08, 312.91      bank 2's channel, 233.53 to 312.91
-``bank2_high`` MX      10.08, 114.75      bank 2's channel
-``reorder0``   R0      847.68, 966.79     east region, from the north
-``reorder1``   MX      847.68, 11.34      east region, from the south
-=============  ======  =================  ===================================
+================  ======  =================  ===================================
+Macro             Orient  Place (um)         Faces
+================  ======  =================  ===================================
+``bank0_low``     R0      10.08, 966.79      bank 0's channel, 887.41 to 966.79
+``bank0_high``    MX      10.08, 768.63      bank 0's channel
+``bank1_low``     R0      10.08, 639.85      bank 1's channel, 560.47 to 639.85
+``bank1_high``    MX      10.08, 441.69      bank 1's channel
+``bank2_low``     R0      10.08, 312.91      bank 2's channel, 233.53 to 312.91
+``bank2_high``    MX      10.08, 114.75      bank 2's channel
+``reorder0``      R0      847.68, 966.79     east region, from the north
+``reorder1``      MX      847.68, 11.34      east region, from the south
+================  ======  =================  ===================================
 
 The column's 179.7 um of spare height goes to wider channels (79.38 um,
 21 rows, 19 of them clear of the halos) and to the foot under the column
