@@ -1582,7 +1582,8 @@ Path                                   Distance         Wire delay  Budget
 ``acs_loop``, metric to metric         local            as 2.1      +0.23 ns
                                                                     at slow
 Sample pin to its port register        about 20 um      0.02 ns     2.13 ns
-Sample register to the error registers 1.5 to 2.1 mm    0.8-1.1 ns  6.66 ns
+Sample register to the error           1.5 to 2.1 mm    0.8-1.1 ns  6.66 ns
+registers
 Early-decision logic to its port       about 1.5 mm     0.75 ns     6.66 ns
 register
 Early-decision port register to pin    about 20 um      0.02 ns     2.13 ns
