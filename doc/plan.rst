@@ -1593,7 +1593,7 @@ Reorder capture to decoded register    about 450 um     0.25 ns     6.66 ns
 Survivor word, capture to bank select  up to 1.1 mm     0.55 ns     6.66 ns
 Survivor word, writer to write         up to 1.4 mm     0.7 ns      6.66 ns
 registers
-``step_address`` to three banks       about 2 mm       1.0 ns      6.66 ns
+``step_address`` to three banks        about 2 mm       1.0 ns      6.66 ns
 =====================================  ===============  ==========  ===========
 
 The loop's registers sit in one unit, away from the macros, so its wires
