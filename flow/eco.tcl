@@ -33,11 +33,15 @@ if {![info exists eco_clock_every_round]} { set eco_clock_every_round 0 }
 # clock balancing (pad_early_branches, speed_late_leaves); a grade's settings
 # may set it.
 if {![info exists eco_branch_balance]} { set eco_branch_balance 0 }
+if {![info exists eco_round_session]} { set eco_round_session 0 }
 # The metric loop's least slack that a grade holds at slow, on which the
 # repair puts its own margin; none leaves the loop to the common margin.
 set eco_loop_margin [expr {[info exists acs_loop_margin] ? $acs_loop_margin : 0}]
 
-read_db $build/route.odb
+# A round in a session of its own reads the database of the round before
+set first_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set database [expr {$first_round > 1 ? $::env(ECO_DATABASE) : "$build/route.odb"}]
+read_db $database
 read_kit_timing
 read_constraints 1
 set_propagated_clock [all_clocks]
@@ -367,8 +371,8 @@ proc speed_late_leaves {band} {
 }
 
 # ---------------------------------------------------------------- Rounds ------
-set database $build/route.odb
-for {set round 1} {$round <= $eco_rounds} {incr round} {
+set antenna_nets [expr {[info exists ::env(ECO_ANTENNA_NETS)] ? $::env(ECO_ANTENNA_NETS) : 0}]
+for {set round $first_round} {$round <= $eco_rounds} {incr round} {
   read_extracted $database eco_in$round
   set before [report_stage_timing eco_in$round]
   set slew_pins [sta::max_slew_violation_count]
@@ -468,6 +472,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set antenna_nets [route_antennas]
   set database $build/eco_round$round.odb
   write_db $database
+
+  # With eco_round_session the next round starts in a new session. In this
+  # OpenROAD build the incremental global route of a round that follows a
+  # detailed route in the same session can crash in the router's update of
+  # pin access (signal 11 in FlexPA::updateDirtyInsts, run 49).
+  if {$eco_round_session && $round < $eco_rounds} {
+    exec env ECO_ROUND=[expr {$round + 1}] ECO_DATABASE=$database ECO_ANTENNA_NETS=$antenna_nets \
+      openroad -exit -no_init -threads $::threads flow/eco.tcl >@ stdout 2>@ stderr
+    exit
+  }
 }
 
 # ---------------------------------------------------------------- Save --------

@@ -105,3 +105,6 @@ set eco_clock_every_round 1
 # also pads early gated branches by one delay buffer and sizes up the
 # tree buffers of late subtrees.
 set eco_branch_balance    1
+# Every ECO round after the first starts in a session of its own, since a
+# second round's incremental global route crashed in one session (run 49).
+set eco_round_session     1
