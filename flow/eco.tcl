@@ -372,6 +372,7 @@ proc speed_late_leaves {band} {
 
 # ---------------------------------------------------------------- Rounds ------
 set antenna_nets [expr {[info exists ::env(ECO_ANTENNA_NETS)] ? $::env(ECO_ANTENNA_NETS) : 0}]
+set router_violations [expr {[info exists ::env(ECO_ROUTER_VIOLATIONS)] ? $::env(ECO_ROUTER_VIOLATIONS) : 0}]
 for {set round $first_round} {$round <= $eco_rounds} {incr round} {
   read_extracted $database eco_in$round
   set before [report_stage_timing eco_in$round]
@@ -470,6 +471,7 @@ for {set round $first_round} {$round <= $eco_rounds} {incr round} {
   write_db $build/eco_unrouted$round.odb
   detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
   set antenna_nets [route_antennas]
+  set router_violations [detailed_route_num_drvs]
   set database $build/eco_round$round.odb
   write_db $database
 
@@ -479,7 +481,7 @@ for {set round $first_round} {$round <= $eco_rounds} {incr round} {
   # pin access (signal 11 in FlexPA::updateDirtyInsts, run 49).
   if {$eco_round_session && $round < $eco_rounds} {
     exec env ECO_ROUND=[expr {$round + 1}] ECO_DATABASE=$database ECO_ANTENNA_NETS=$antenna_nets \
-      openroad -exit -no_init -threads $::threads flow/eco.tcl >@ stdout 2>@ stderr
+      ECO_ROUTER_VIOLATIONS=$router_violations openroad -exit -no_init -threads $::threads flow/eco.tcl >@ stdout 2>@ stderr
     exit
   }
 }
@@ -500,7 +502,7 @@ set slew_pins [sta::max_slew_violation_count]
 set capacitance_pins [sta::max_capacitance_violation_count]
 puts "ECO: $slew_pins slew pins and $capacitance_pins capacitance pins over the limits"
 write_metrics eco [dict merge $timing $clocks [dict create \
-  router_violations [detailed_route_num_drvs] antenna_nets $antenna_nets \
+  router_violations $router_violations antenna_nets $antenna_nets \
   slew_pins $slew_pins capacitance_pins $capacitance_pins \
   instances [llength [$block getInsts]]]]
 
