@@ -537,8 +537,7 @@ MACRO cloncurry_sova
   PIN scan_en
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1807 LAYER Metal2 ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal3 ;
+    ANTENNAGATEAREA 0.3614 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  801.02 0 801.22 0.72 ;
