@@ -147,6 +147,12 @@ Run   Stage and change             Parasitics     WNS ns    TNS ns    Hold ns   
 48    3.0 ECO, 2 rounds            extracted      0.096     0.00      0.032     0         0      n/a        47
 48    3.0 sign-off                 sign-off       0.096     0.00      0.032     0         0      452,876    47
 48    1.0 to 2.1, rebuilt equal    sign-off       as 26/35  as 26/35  as 26/35  0         0      as 26/35   47
+49    3.0 place                    placement      -1.357    -46.69    -0.713    n/a       n/a    n/a        49
+49    3.0 repaired at global rte   global route   -1.056    -15.73    0.051     0         n/a    n/a        49
+49    3.0 routed                   extracted      -0.811    -2.95     0.009     0         0      n/a        49
+49    3.0 ECO crashed (signal 11)  extracted      n/a       n/a       n/a       n/a       n/a    n/a        49
+49    3.0 ECO, 3 rounds, sessions  extracted      0.085     0.00      0.052     0         0      n/a        49
+49    3.0 sign-off                 sign-off       0.085     0.00      0.052     0         0      451,280    49
 ====  ===========================  =============  ========  ========  ========  ========  =====  =========  ==========
 
 Records:
@@ -236,6 +242,9 @@ Records:
 * ``47_release_3_0.rst``: runs 47 and 48, the five configurations from one
   clean checkout, release 3.0 signed off, and its families and figures
   against release 2.1.
+* ``49_release_3_0_reset.rst``: release 3.0 with the register ring's reset
+  crossings mended, the ECO's crash in its second round and the session
+  per round that followed, and its figures against run 48.
 
 Pictures: ``place_baseline.png`` (placement before the fences),
 ``place_fenced.png`` (after) and ``route_final.png`` (run 11 after the ECO,

@@ -51,20 +51,20 @@ cloncurry_sova_150_lp,wire_length_um,1.90678e+06
 cloncurry_sova_compact,bench_cycles,13276
 cloncurry_sova_compact,bench_early_latency_cycles,10
 cloncurry_sova_compact,bench_throughput_mbps,300.3
-cloncurry_sova_compact,cell_area_um2,452876
-cloncurry_sova_compact,cell_power_mw,39.4919
+cloncurry_sova_compact,cell_area_um2,451281
+cloncurry_sova_compact,cell_power_mw,39.3958
 cloncurry_sova_compact,core_area_um2,1.6832e+06
 cloncurry_sova_compact,die_area_um2,1.74063e+06
 cloncurry_sova_compact,excepted_endpoints,1976
 cloncurry_sova_compact,exceptions,16
-cloncurry_sova_compact,hold_slack_ns,0.032232
+cloncurry_sova_compact,hold_slack_ns,0.051716
 cloncurry_sova_compact,max_delays_ns,36.66
 cloncurry_sova_compact,period_ns,6.66
-cloncurry_sova_compact,power_mw,70.0258
-cloncurry_sova_compact,setup_slack_ns,0.095973
-cloncurry_sova_compact,synth_cells,22531
-cloncurry_sova_compact,timed_endpoints,16893
-cloncurry_sova_compact,wire_length_um,1.7674e+06
+cloncurry_sova_compact,power_mw,69.9282
+cloncurry_sova_compact,setup_slack_ns,0.084598
+cloncurry_sova_compact,synth_cells,22477
+cloncurry_sova_compact,timed_endpoints,16908
+cloncurry_sova_compact,wire_length_um,1.78424e+06
 cloncurry_sova_erasure,bench_cycles,13229
 cloncurry_sova_erasure,bench_early_latency_cycles,10
 cloncurry_sova_erasure,bench_throughput_mbps,280.1
