@@ -1606,15 +1606,20 @@ Standard cells after synthesis                 22,531                  22,477
 Flip-flops                                     3,507                   3,510
 =============================================  ======================  ======================
 
-The measured figures of this section are those of run 48, the release
-run, which built release 3.0 with ``make compact-signoff`` in a clean
-checkout beside the locked limits: synthesis to detailed routing at
-commit fd533ee (run 47) and the ECO stage, views and sign-off at commit
-9546f24, whose only change to a stage was the ECO's stop. With the views
-committed, the same build was signed off at commit 94ce210. The cell and
-flip-flop counts above are its synthesis's, and its floorplan placed the
-pins and straps as listed. Release 2.1's figures are run 35's
-(section 12).
+The measured figures of this section are those of run 49, the release
+run, which built release 3.0 in a clean clone beside the locked limits
+with ``make compact-signoff`` at 8 threads. The run was stopped when the
+patch was changed, and started again from an empty build folder at commit
+22af7cf. Its ECO stage then crashed twice in the second round, and the
+flow was changed at commits 3accdd3 and c20abab (block specification,
+section 17.10), which made every stage run again in the same build folder.
+The last change to the code of the signed-off build is commit c20abab.
+With its views committed, the build was signed off at commit a59cb32,
+where sign-off ended ``SIGNOFF PASS cloncurry_sova_compact: 30 passed``,
+and the target check, the scan shift simulation and the four-state
+simulation passed. The cell and flip-flop counts above are its
+synthesis's, and its floorplan placed the pins and straps as listed.
+Release 2.1's figures are run 35's (section 12).
 
 13.2 Outline
 ------------
@@ -1640,7 +1645,8 @@ Starting utilization                           53.5%                   67.2%
 The die takes 99.9% of the slot's area and 79.9% of release 2.1's die, and
 each of its sides is 89.4% of release 2.1's. The starting utilization is
 release 2.1's cell area at the floorplan and the eight macros over the new
-core.
+core. Run 49's floorplan came to 67.2% as well, with its own cell area of
+379,866 um2.
 
 The abstract's class is ``BLOCK``. The chip may place the block at R0 or
 MX, as section 3.1 describes, since mirrored about the horizontal axis
@@ -1678,8 +1684,8 @@ mid-height of the east edge between the two reorder macros. The ring
 stands 328.80 um further west, over the corridor between the bank column
 and ``reorder0``. The test ports stand 597.60 um further east, on the
 south edge under the corridor beside ``reorder1``. The east pins now lie on
-x = 1,560.96 um and the north pins on y = 1,115.10 um. Run 45's floorplan
-placed every pin as listed.
+x = 1,560.96 um and the north pins on y = 1,115.10 um. Run 49's floorplan
+placed every pin as listed, and its final layout keeps them there.
 
 13.4 Macros and supply straps
 -----------------------------
@@ -1758,8 +1764,8 @@ Sign-off's power check runs on the testbench's workload run with
 ``core_clk`` at 6.66 ns and ``ring_clk`` at 40 ns, in function mode at the
 typical corner, as for release 2.1. The limit is release 1.1's 70.79 mW, on
 which the chip's supply, drop and thermal plan rest. Glitch power is not
-included, as in section 4.2. Run 48's sign-off power check annotated
-activity on 92,154 pins, and the flow's own analysis
+included, as in section 4.2. Run 49's sign-off power check annotated
+activity on all 91,695 pins that it counts, and the flow's own analysis
 (``make compact-power-report``) ran on the same workload run and on an
 idle run, each simulated on the final netlist. Their figures are given in
 the following table with release 2.1's.
@@ -1767,24 +1773,24 @@ the following table with release 2.1's.
 ==================================  ==========  ==========  ==========  ==========
 Figure                              2.1         2.1         3.0         3.0
                                     sign-off    flow        sign-off    flow
-                                    (run 35)    (run 35)    (run 48)    (run 48)
+                                    (run 35)    (run 35)    (run 49)    (run 49)
 ==================================  ==========  ==========  ==========  ==========
-Total power                         68.17 mW    67.82 mW    70.03 mW    69.57 mW
-Current from ``VDD`` at 1.20 V      56.8 mA     56.5 mA     58.4 mA     58.0 mA
+Total power                         68.17 mW    67.82 mW    69.93 mW    69.47 mW
+Current from ``VDD`` at 1.20 V      56.8 mA     56.5 mA     58.3 mA     57.9 mA
 SRAM macros                         30.52 mW    30.49 mW    30.53 mW    30.49 mW
-Clock network                       9.66 mW     9.66 mW     11.24 mW    11.24 mW
-Sequential cells                    17.98 mW    17.70 mW    17.83 mW    17.55 mW
-Combinational cells                 10.01 mW    9.96 mW     10.43 mW    10.28 mW
+Clock network                       9.66 mW     9.66 mW     11.26 mW    11.26 mW
+Sequential cells                    17.98 mW    17.70 mW    17.82 mW    17.55 mW
+Combinational cells                 10.01 mW    9.96 mW     10.31 mW    10.17 mW
 Leakage, included above             0.008 mW    0.008 mW    0.008 mW    0.008 mW
-Idle run, total                                 56.01 mW                57.51 mW
+Idle run, total                                 56.01 mW                57.59 mW
 ==================================  ==========  ==========  ==========  ==========
 
-Release 3.0 draws 0.76 mW less than the limit of 70.79 mW at sign-off and
-1.86 mW more than release 2.1, of which 1.58 mW is the clock network. The
-flow's analysis splits release 3.0's clock network into 2.38 mW of
-trunks, 7.79 mW of tree buffers, 0.74 mW of gate delays, 0.28 mW of clock
+Release 3.0 draws 0.86 mW less than the limit of 70.79 mW at sign-off and
+1.76 mW more than release 2.1, of which 1.60 mW is the clock network. The
+flow's analysis splits release 3.0's clock network into 2.37 mW of
+trunks, 7.83 mW of tree buffers, 0.73 mW of gate delays, 0.28 mW of clock
 gates and 0.04 mW of SRAM branches. Sign-off reads 0.46 mW more than the
-flow's analysis, which gives no activity to 1,193 pins behind the SRAM
+flow's analysis, which gives no activity to 1,201 pins behind the SRAM
 data outputs (section 12.6).
 
 Sign-off models the SRAM power below the power counted by access, because
@@ -1793,33 +1799,33 @@ and REN were independent (section 12.6). The chip's supply plan therefore
 takes the macros' power counted by access, with sign-off's figure for the
 cells. The bank schedule and the macros are release 2.1's, so counted by
 access the eight macros draw 41.04 mW over the workload run and
-42.76 mW in steady operation, as run 48's flow analysis counted them on
+42.76 mW in steady operation, as run 49's flow analysis counted them on
 release 3.0's final netlist, the same as release 2.1's. With sign-off's
-39.49 mW for the cells, the block draws 82.3 mW (68.5 mA from ``VDD``) in
-steady operation on that basis, and 80.5 mW over the workload run. These
+39.40 mW for the cells, the block draws 82.2 mW (68.5 mA from ``VDD``) in
+steady operation on that basis, and 80.4 mW over the workload run. These
 figures are reported to the chip and bound nothing.
 
 Sign-off holds the block's static drop on each rail, counted from the feed
 points of section 13.5 to its cells, as its own share of the 3% limit. The
 rest of the 3% is left to the chip's grid above the feed points, its
 TopMetal2 straps and TopVia2 arrays included (section 11.6). The static
-drop that run 48's sign-off found on each rail is given in the following
+drop that run 49's sign-off found on each rail is given in the following
 table.
 
 =========  ========  ==========  ==================================================
 Rail       Drop      Of 1.20 V   Worst cell
 =========  ========  ==========  ==================================================
-``VDD``    2.75 mV   0.229%      ``u_early_decision.early_bits[1]`` flip-flop at
+``VDD``    2.80 mV   0.234%      ``u_early_decision.early_bits[1]`` flip-flop at
                                  18.3, 98.8
-``VSS``    2.90 mV   0.242%      ``clock_bank1_trunk_0`` at 83.8, 101.7
+``VSS``    2.96 mV   0.246%      ``clock_bank1_trunk_0`` at 83.8, 101.7
 =========  ========  ==========  ==================================================
 
-Both worst cells stand in the foot under the bank column. The rest of the 3%, 2.77% on
-``VDD`` and 2.76% on ``VSS`` (33.3 mV and 33.1 mV), is left to the chip's
-grid above the feed points. The block specification, section 17.5, had
-estimated the block's share at about 3.3 mV at worst. The 580 feed points
-are 24% fewer than release 2.1's 763, so at equal power each carries on
-average about 32% more current.
+Both worst cells stand in the foot under the bank column. The rest of the
+3%, 2.77% on ``VDD`` and 2.75% on ``VSS`` (33.2 mV and 33.0 mV), is left to
+the chip's grid above the feed points. The block specification,
+section 17.5, had estimated the block's share at about 3.3 mV at worst.
+The 580 feed points are 24% fewer than release 2.1's 763, so at equal
+power each carries on average about 32% more current.
 
 The flow inserts no metal or Activ fill in release 3.0 either, so the
 chip's fill must cover the block's area from its GDS and not from the
@@ -1845,10 +1851,12 @@ middle and north. Each band is halved at x = 1,172.7 um into a part near
 the column (``south_inner``, ``middle_inner`` and ``north_inner``) and a
 part near the east edge (``south_outer``, ``middle_outer`` and
 ``north_outer``), so that no region's tree is deeper than release 2.1's
-largest. Run 48 built these ten trunks, and its ECO stage padded the
-gated branches of input differences 19 and 2 by one delay buffer each and
-sized up four tree buffers of the middle band's register branch (block
-specification, section 17.10). Each bank
+largest. Run 49 built these ten trunks. Its ECO stage added one delay
+buffer to each of the trunks of ``foot``, ``bank0``, ``bank2`` and
+``south_outer``, padded the gated branches of input differences 7, 8 and
+17 by one delay buffer each, took one from those of the decoded word's
+differences 0 and 18, and sized up 14 tree buffers of the pre-roll
+tracker's gated branch (block specification, section 17.10). Each bank
 pair's SRAM clock pins hang on a buffer in its channel, and each reorder
 macro's on a buffer of its own. ``ring_clk`` has its own tree from its
 north pin. The chip balances its clocks to the mean register arrival, as
@@ -1859,31 +1867,34 @@ stay within 0.30 ns, the mean insertion within 2.2 ns, and every SRAM clock
 pin must arrive 0.3 to 0.8 ns ahead of the register mean. The clock-pin
 slew at typical must stay within 150 ps, and every port register must
 stand within 0.5 ns of the mean arrival on ``core_clk`` and 1.2 ns on
-``ring_clk``. Run 48's final figures are given in the following table,
+``ring_clk``. Run 49's final figures are given in the following table,
 from the flow's extraction for the arrivals and from sign-off for the slew
 and the port registers.
 
-============================================  ==============  ==============
-Figure                                        Release 2.1     Release 3.0
-============================================  ==============  ==============
-``core_clk`` mean insertion, slow / fast      2.040 /         2.170 /
-                                              0.861 ns        0.943 ns
-``core_clk`` register skew, slow / fast       0.275 /         0.212 /
-                                              0.126 ns        0.134 ns
-``ring_clk`` mean insertion, slow             0.637 ns        0.711 ns
-SRAM lead, slow                               0.407 to        0.400 to
-                                              0.471 ns        0.600 ns
-SRAM lead, fast                               0.162 to        0.143 to
-                                              0.195 ns        0.208 ns
-Clock-pin slew, typical                       116.3 ps        111.3 ps
-Port registers from the mean, ``core_clk``    0.128 ns        0.100 ns
-============================================  ==============  ==============
+==================================================  ==============  ==============
+Figure                                              Release 2.1     Release 3.0
+                                                    (run 35)        (run 49)
+==================================================  ==============  ==============
+``core_clk`` mean insertion, slow / fast            2.040 /         2.192 /
+                                                    0.861 ns        0.959 ns
+``core_clk`` register skew, slow / fast             0.275 /         0.255 /
+                                                    0.126 ns        0.146 ns
+``ring_clk`` mean insertion, slow                   0.637 ns        0.704 ns
+SRAM lead, slow                                     0.407 to        0.477 to
+                                                    0.471 ns        0.562 ns
+SRAM lead, fast                                     0.162 to        0.192 to
+                                                    0.195 ns        0.250 ns
+Clock-pin slew, typical                             116.3 ps        107.9 ps
+Port registers from the mean, ``core_clk``, slow    0.128 ns        0.067 ns
+==================================================  ==============  ==============
 
-The earliest SRAM pins at slow are ``reorder0``'s, 0.600 ns ahead of the
-mean, and the latest ``bank0``'s, 0.400 ns ahead. The worst port register
-on ``core_clk`` is ``decoded_reliability_0[0]``, at 2.071 ns against the
-mean of 2.170 ns, and on ``ring_clk`` ``frame_write``, 0.074 ns from its
-mean.
+The earliest SRAM pins at slow are ``reorder0``'s, 0.562 ns ahead of the
+mean, and the latest ``bank0``'s, 0.477 ns ahead. The mean insertion lies
+8 ps under its target. The worst port register on ``core_clk`` at slow is
+``port_sample_1[5]``, at 2.125 ns against the mean of 2.192 ns, and on
+``ring_clk`` ``frame_write``, 0.048 ns from its mean. Over the three
+corners, the worst port register on ``core_clk`` stands 0.080 ns from the
+mean, at typical.
 
 13.8 Port timing
 ----------------
@@ -1904,11 +1915,11 @@ times from the models alone, it must add each group's hold margin at the
 receiving registers, and a chip that applies one figure to a whole group
 must take the group spread, as section 11.4 defines them.
 
-Run 48's sign-off timed every port against these budgets in both modes
+Run 49's sign-off timed every port against these budgets in both modes
 and at every corner, and each was met. The block's share of each budget,
 the inputs' hold values, the earliest clock-to-output of each output
 group, and the hold margins and group spreads were not tabulated from
-run 48's models for these notes, as they were for release 2.1
+run 49's models for these notes, as they were for release 2.1
 (section 12.4). The models in ``views/3.0/`` carry them.
 
 13.9 Views
@@ -1937,9 +1948,9 @@ Release 3.0's sign-off configuration
 (``signoff/cloncurry_sova_compact.toml``) lists the abstract and models
 of ``views/3.0/`` under ``[[rebuilt]]``, so that sign-off compares them
 with the ones that the build writes. ``views/3.0/`` holds the abstract and
-slow and fast models of run 48, which passed the views' check against its
-database, and the release check at commit 94ce210 found them equal to
-the build's. Their antenna areas and pin capacitances were not tabulated
+slow and fast models of run 49, which passed the views' check against its
+database, and its sign-off at commit a59cb32 found them equal to the
+build's. Their antenna areas and pin capacitances were not tabulated
 here. The abstract gives each signal pin
 its antenna areas by the rules of section 11.2. The models are written
 from release 3.0's own database, so the chip must take the models of the
@@ -1948,10 +1959,10 @@ release whose GDS it places.
 13.10 Timing and Liberty
 ------------------------
 
-Run 48's sign-off slacks are +0.096 ns of setup at slow in function mode
-and +4.087 ns in shift mode, and +0.032 ns of hold at fast in either mode
-(+0.087 ns at slow). The ``acs_loop`` group ends at +0.247 ns at slow and
-+4.047 ns at fast in the flow's timing, against the +0.23 ns that the block
+Run 49's sign-off slacks are +0.085 ns of setup at slow in function mode
+and +3.837 ns in shift mode, and +0.052 ns of hold at fast in either mode
+(+0.145 ns at slow). The ``acs_loop`` group ends at +0.299 ns at slow and
++4.026 ns at fast in the flow's timing, against the +0.23 ns that the block
 specification (section 15.3) holds it to at slow.
 
 Release 3.0 rests on the same Liberty as releases 2.0 and 2.1
@@ -1965,7 +1976,7 @@ bound on late paths, so a chip flow that times the block flat from its
 netlist and SPEF with the kit's copy reads it slower. The two copies are
 compared as in section 12.5, each applied by the flow's own timer to the
 final database with its extracted parasitics (``flow/liberty_compare.tcl``).
-Both copies were applied to run 48's final database, each mode and corner
+Both copies were applied to run 49's final database, each mode and corner
 in a session of its own. The following table gives the slacks of releases
 2.1 and 3.0 in ns; release 2.1's are those of section 12.5. The platform's
 figures equal sign-off's.
@@ -1974,18 +1985,18 @@ figures equal sign-off's.
 Figure                            2.1         2.1         3.0         3.0
                                   platform    kit         platform    kit
 ================================  ==========  ==========  ==========  ==========
-Setup, function mode, slow        +0.078      -0.161      +0.096      -0.138
-Setup, shift mode, slow           +4.601      +4.568      +4.087      +4.051
-``acs_loop``, slow                +0.300      +0.069      +0.247      -0.039
-``acs_loop``, fast                +4.091      +3.978      +4.047      +3.885
-Hold, function mode, fast         +0.050      +0.038      +0.032      +0.021
+Setup, function mode, slow        +0.078      -0.161      +0.085      -0.093
+Setup, shift mode, slow           +4.601      +4.568      +3.837      +3.803
+``acs_loop``, slow                +0.300      +0.069      +0.299      +0.073
+``acs_loop``, fast                +4.091      +3.978      +4.026      +3.889
+Hold, function mode, fast         +0.050      +0.038      +0.052      +0.018
 ================================  ==========  ==========  ==========  ==========
 
-With the kit's copy, function-mode setup misses by 0.138 ns, from the loop's
-register ``path_metric[85]`` to ``metric_copy[0]``. The loop loses 0.286 ns
-to the kit's copy, against 0.231 ns in release 2.1, and misses by
-0.039 ns, where release 2.1's stays met by +0.069 ns.
-Release 3.0's sign-off reads the platform's copy only.
+With the kit's copy, function-mode setup misses by 0.093 ns in the
+branch-metric unit, from the sample port register ``port_sample_0[7]`` to
+``error_0[16]``. The loop loses 0.226 ns to the kit's copy, against
+0.231 ns in release 2.1, and stays met by +0.073 ns, as release 2.1's does
+by +0.069 ns. Release 3.0's sign-off reads the platform's copy only.
 
 13.11 Scan
 ----------
@@ -1993,21 +2004,22 @@ Release 3.0's sign-off reads the platform's copy only.
 The chains are built as in section 7, chains 0 to 6 on ``core_clk`` and
 chain 7 on ``ring_clk``, and the shift mode is release 2.1's, with both
 clocks at 40 ns. Every clock gate takes ``scan_en`` as its test enable and
-is open while the chains shift. Run 48's final netlist has the chains of
-the lengths listed in the following table, those of release 2.1. Ten
-flip-flops, the first stages of the synchronizers, are not scanned.
+is open while the chains shift. Run 49's final netlist has the chains of
+the lengths listed in the following table. With the three flip-flops that
+the mend adds, the ``core_clk`` chains hold two flip-flops more than
+release 2.1's and the ``ring_clk`` chain one more. Ten flip-flops, the
+first stages of the synchronizers, are not scanned.
 
 =========  ============  ============
 Chains     Clock         Flip-flops
 =========  ============  ============
-0 to 5     ``core_clk``  494 each
-6          ``core_clk``  492
-7          ``ring_clk``  41
+0 to 6     ``core_clk``  494 each
+7          ``ring_clk``  42
 =========  ============  ============
 
-The scan shift simulation flushed every chain on run 48's final netlist
+The scan shift simulation flushed every chain on run 49's final netlist
 (``scripts/scan_shift_sim.py``). The timing of ``scan_en`` with the case
-analysis lifted was not measured for release 3.0. Release 2.1's
+analysis lifted was not measured in run 49. Release 2.1's
 ``scan_en`` must be held for 0.70 ns after the ``core_clk`` edge at the
 pin at slow (section 12.7). Release 3.0 has no measured figure for that
 hold yet.

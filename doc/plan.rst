@@ -1727,6 +1727,12 @@ needs the loop at or above its margin before it stops. Releases 1.0 to
 2.0 hold no loop margin, and release 2.1's last round read +0.300 ns, so
 their rounds are unchanged.
 
+Every round after the first starts in a session of its own, which reads
+the database that the round before wrote (``eco_round_session``). In
+run 49 the incremental global route that closes the second round crashed
+in the router's update of pin access, which runs only once a detailed
+route has run in the session. Releases 1.0 to 2.1 keep one session.
+
 17.11 Checks
 ------------
 
@@ -1743,27 +1749,28 @@ with the early sign-off run.
 17.12 Result
 ------------
 
-Release 3.0 is signed off (runs 47 and 48, commit 94ce210). Its figures
-are compared with release 2.1's run 35 in the following table, at
-sign-off unless the flow is named.
+Release 3.0 is signed off (run 49, commit a59cb32), with the register
+ring's reset crossings mended (section 17.13). Its figures are compared
+with release 2.1's run 35 in the following table, at sign-off unless the
+flow is named.
 
 =========================================  ==============  ==============
 Figure                                     Release 2.1     Release 3.0
-                                                           (run 48)
+                                                           (run 49)
 =========================================  ==============  ==============
 Die area                                   2,178,260 um2   1,740,626 um2
-Workload power                             68.17 mW        70.03 mW
-Clock network                              9.66 mW         11.24 mW
-Setup, function mode, slow                 +0.078 ns       +0.096 ns
-Hold, fast                                 +0.050 ns       +0.032 ns
-``acs_loop``, slow (flow)                  +0.300 ns       +0.247 ns
-Register skew (flow)                       0.275 ns        0.212 ns
-Mean insertion (flow)                      2.040 ns        2.170 ns
-SRAM lead (flow)                           0.407 to        0.400 to
-                                           0.471 ns        0.600 ns
-Clock-pin slew, typical                    116.3 ps        111.3 ps
-Port registers from the mean, slow         0.128 ns        0.100 ns
-IR drop, worst rail                        0.38%           0.24%
+Workload power                             68.17 mW        69.93 mW
+Clock network                              9.66 mW         11.26 mW
+Setup, function mode, slow                 +0.078 ns       +0.085 ns
+Hold, fast                                 +0.050 ns       +0.052 ns
+``acs_loop``, slow (flow)                  +0.300 ns       +0.299 ns
+Register skew (flow)                       0.275 ns        0.255 ns
+Mean insertion (flow)                      2.040 ns        2.192 ns
+SRAM lead (flow)                           0.407 to        0.477 to
+                                           0.471 ns        0.562 ns
+Clock-pin slew, typical                    116.3 ps        107.9 ps
+Port registers from the mean               0.128 ns        0.080 ns
+IR drop, worst rail                        0.38%           0.25%
 DRC errors                                 0               0
 =========================================  ==============  ==============
 
@@ -1771,7 +1778,9 @@ Run 44 had missed the register skew, the clock-pin slew at three
 early-decision port registers and DRC. The 2.0 um halo (section 17.5) and
 the foot's clock cells kept in place removed the last two (run 46), and
 the ECO's branch balance and its stop on the loop's margin (section 17.10)
-the first. The run records give the causes and figures.
+the first. Run 48 signed off release 3.0 before the mend. Run 49's ECO
+took three rounds, each after the first in a session of its own. The run
+records give the causes and figures.
 
 17.13 Reset crossings of the register ring
 ------------------------------------------

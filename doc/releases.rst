@@ -17,7 +17,8 @@ with eight SRAM macros. Release 1.0 runs at 140 MHz (280 Mbit/s). Release
 Release 2.0 is release 1.1's function closed at 150 MHz (300 Mbit/s) in the
 same outline and on the same pin edges, and release 2.1 is release 2.0
 brought within release 1.1's workload power. Release 3.0 is release 2.1
-in a compact outline, 80% of the earlier releases' die.
+in a compact outline, 80% of the earlier releases' die, with the register
+ring's reset crossings mended.
 
 The releases are listed in the following table. Each release was signed
 off by the run named, and its release check (``signoff run --release``)
@@ -31,7 +32,7 @@ Release  Commit    Signed off   Release check          Build folder
 1.1      009eaaa   run 20       run 21                 ``build/eco/``
 2.0      a347e77   run 26       runs 27 and 28         ``build/grade/``
 2.1      e7da466   run 35       run 35                 ``build/lp/``
-3.0      94ce210   run 48       run 48                 ``build/compact/``
+3.0      a59cb32   run 49       run 49                 ``build/compact/``
 =======  ========  ===========  =====================  ==================
 
 All four finished releases were built and signed off again from one clean
@@ -353,8 +354,24 @@ Release 3.0 then met every target of ``scripts/check_targets.py``
 0.212 ns, mean insertion 2.170 ns, SRAM lead 0.400 to 0.600 ns) and
 sign-off's (workload power 70.03 mW of 70.79 mW, clock-pin slew
 111.3 ps, IR drop 0.24%, no DRC error), and releases 1.0, 2.0 and 2.1
-rebuilt with the final DEFs of runs 26 and 35. Its views, from run 48,
-are committed in ``views/3.0/``. It is built by
+rebuilt with the final DEFs of runs 26 and 35.
+
+Release 3.0 was then laid out again with the register ring's reset
+crossings mended (block specification, section 17.13), from release 2.1's
+sources with ``grade/reset_domains.patch``. Run 49, a clean checkout
+beside the locked limits, built it from an empty build folder. Its ECO
+crashed in the router's pin access update in its second round, and every
+round after the first now starts in a session of its own (run 49's
+record). The build met every target of ``scripts/check_targets.py``
+(setup +0.085 ns, hold +0.052 ns, the loop +0.299 ns at slow, skew
+0.255 ns, mean insertion 2.192 ns, SRAM lead 0.477 to 0.562 ns) and
+sign-off's (workload power 69.93 mW, clock-pin slew 107.9 ps, IR drop
+0.25%, no DRC error). With its views committed, ``make compact-signoff``
+ended ``SIGNOFF PASS cloncurry_sova_compact: 30 passed`` at commit
+a59cb32, and the release check at commit 133a3d2 ended ``SIGNOFF PASS
+cloncurry_sova_compact: 31 passed; not applicable: frozen, levels,
+faults``. Its views, from run 49, are committed in
+``views/3.0/``. It is built by
 
     make compact-signoff   # the release from its sources, its own checks and the full sign-off run
 

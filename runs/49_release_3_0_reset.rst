@@ -85,6 +85,23 @@ views were run 48's; its figures were::
 
     power_mw=69.928 setup_slack_ns=0.084598 hold_slack_ns=0.051716 synth_cells=22477 cell_area_um2=4.5128e+05
 
+With run 49's views committed (commit a59cb32), ``make compact-signoff``
+on the same build found every stage up to date and ended::
+
+    SIGNOFF PASS cloncurry_sova_compact: 30 passed; not applicable: frozen, levels, faults, record
+
+and with its rows committed in ``runs/signoff.csv`` (commit 133a3d2),
+``signoff run --release`` ended::
+
+    SIGNOFF PASS cloncurry_sova_compact: 31 passed; not applicable: frozen, levels, faults
+
+Sign-off's own figures on the same build: clock-pin slew 107.9 ps at
+typical, port registers within 0.080 ns of the mean, IR drop 0.234% on
+``VDD`` and 0.246% on ``VSS``, coverage 99.76% of lines and 99.39% of
+branches, 29 of 30 mutants and 20 of 20 control mutants caught. With the
+kit's newer Liberty the flow reads setup at -0.093 ns and the loop at
++0.073 ns at slow (run 48: -0.138 and -0.039 ns).
+
 .. image:: compact_route_49.png
 
 Before and after

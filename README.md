@@ -12,9 +12,9 @@ release 1.1's function closed at 150 MHz (300 Mbit/s) in the same outline
 and on the same pin edges, and release 2.1 is release 2.0 brought within
 release 1.1's workload power (68.17 against 70.79 mW). Release 3.0 is
 release 2.1 in a compact outline of 1,560.96 x 1,115.10 um, 80% of the
-earlier releases' die.
+earlier releases' die, with the register ring's reset crossings mended.
 
-![Release 3.0 layout, run 48](runs/compact_route_48.png)
+![Release 3.0 layout, run 49](runs/compact_route_49.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (the 150 MHz grade in its
 section 15, release 2.1 in section 16, release 3.0 in section 17), the
@@ -33,37 +33,37 @@ measured figures. Release 1.0's layout figures come from run 17, release
 unchanged by whichever of runs 20, 26 and 35 came after it. Release 2.1's
 come from run 35, one clean checkout beside the locked limits that built
 and signed off all four configurations, with its last code change at
-commit 8ffe8f1. Release 3.0's come from run 48, the clean checkout of
-run 47 at commit 9546f24, which also rebuilt releases 1.0 to 2.1 with the
-same final DEFs. `runs/signoff.csv` holds the records.
+commit 8ffe8f1. Release 3.0's come from run 49, one clean checkout beside
+the locked limits whose last code change is commit c20abab, signed off
+at commit a59cb32. `runs/signoff.csv` holds the records.
 
 | Target | Specification | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Release 3.0 | Source | State |
 |---|---|---|---|---|---|---|---|---|
 | Core clock | 140 MHz (7.14 ns); 150 MHz (6.66 ns) for 2.0 to 3.0 | 7.14 ns | 7.14 ns | 6.66 ns | 6.66 ns | 6.66 ns | constraints, sign-off sdc | met |
 | Throughput | at least 280 Mbit/s; 300 Mbit/s for 2.0 to 3.0 | 280.1 Mbit/s | 280.1 Mbit/s | 300.3 Mbit/s | 300.3 Mbit/s | 300.3 Mbit/s | testbench, workload run | met |
 | Early-decision latency | at most 12 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles | testbench, every run | met |
-| Bit-exact against the model | all runs | 10 of 10 on RTL | 12 of 12 on the patched RTL | 12 of 12 on the patched RTL at 6.66 ns | 12 of 12 on the patched RTL with the power patch at 6.66 ns | 12 of 12 on release 2.1's sources | testbench | met |
+| Bit-exact against the model | all runs | 10 of 10 on RTL | 12 of 12 on the patched RTL | 12 of 12 on the patched RTL at 6.66 ns | 12 of 12 on the patched RTL with the power patch at 6.66 ns | 12 of 12 on release 3.0's sources | testbench | met |
 | Bit-exact on the netlists | all runs, four starts | 20 of 20 | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | sign-off gatesim | met |
-| Core clock setup at the slow corner with 5% OCV | slack at least 0 | +0.107 ns (shift +4.884 ns) | +0.123 ns (shift +4.654 ns) | +0.064 ns (shift +4.360 ns) | +0.078 ns (shift +4.601 ns) | +0.096 ns (shift +4.087 ns) | sign-off slack | met |
-| Hold, every corner and mode | slack at least 0 | +0.058 ns (fast) | +0.058 ns (fast) | +0.051 ns (fast) | +0.050 ns (fast) | +0.032 ns (fast) | sign-off slack | met |
-| `acs_loop` group, no exception | met at both corners | +0.500 ns slow (sign-off) | +0.500 ns slow, +4.439 ns fast | +0.319 ns slow, +4.077 ns fast | +0.300 ns slow, +4.091 ns fast (at least +0.23 ns slow) | +0.247 ns slow, +4.047 ns fast (flow) | sign-off slack report, `scripts/check_targets.py` | met |
+| Core clock setup at the slow corner with 5% OCV | slack at least 0 | +0.107 ns (shift +4.884 ns) | +0.123 ns (shift +4.654 ns) | +0.064 ns (shift +4.360 ns) | +0.078 ns (shift +4.601 ns) | +0.085 ns (shift +3.837 ns) | sign-off slack | met |
+| Hold, every corner and mode | slack at least 0 | +0.058 ns (fast) | +0.058 ns (fast) | +0.051 ns (fast) | +0.050 ns (fast) | +0.052 ns (fast) | sign-off slack | met |
+| `acs_loop` group, no exception | met at both corners | +0.500 ns slow (sign-off) | +0.500 ns slow, +4.439 ns fast | +0.319 ns slow, +4.077 ns fast | +0.300 ns slow, +4.091 ns fast (at least +0.23 ns slow) | +0.299 ns slow, +4.026 ns fast (flow) | sign-off slack report, `scripts/check_targets.py` | met |
 | Port budgets | 4.64, 4.64, 3.2, 16 ns; 4.33, 4.33, 3.2, 16 ns for 2.0 to 3.0 | met | met | met | met (decoded output uses 0.872 of 3.26 ns) | met | sign-off slack and sdc | met |
-| Port registers near the mean clock arrival | within 0.5 ns | 0.085 ns | 0.079 ns | 0.098 ns | 0.128 ns | 0.100 ns | sign-off clocks | met |
-| Register skew, `core_clk` at slow | at most 0.75 ns; 0.30 ns for 2.0 to 3.0 (specification, sections 12.5 and 15.5) | 0.272 ns | 0.256 ns | 0.274 ns | 0.275 ns | 0.212 ns | `scripts/check_targets.py` | met |
-| Mean insertion delay, `core_clk` at slow | at most 2.6 ns; 2.2 ns for 2.0 to 3.0 | 1.964 ns | 1.968 ns | 2.014 ns | 2.040 ns | 2.170 ns | `scripts/check_targets.py` | met |
-| SRAM clock lead | 0.3 to 0.8 ns ahead of the register mean | 0.407 to 0.558 ns | 0.411 to 0.562 ns | 0.439 to 0.547 ns | 0.407 to 0.471 ns | 0.400 to 0.600 ns | `scripts/check_targets.py` | met |
-| Clock-pin slew at typical | at most 150 ps | 63.9 ps | 64.0 ps | 48.7 ps | 116.3 ps | 111.3 ps | sign-off clocks | met |
+| Port registers near the mean clock arrival | within 0.5 ns | 0.085 ns | 0.079 ns | 0.098 ns | 0.128 ns | 0.080 ns | sign-off clocks | met |
+| Register skew, `core_clk` at slow | at most 0.75 ns; 0.30 ns for 2.0 to 3.0 (specification, sections 12.5 and 15.5) | 0.272 ns | 0.256 ns | 0.274 ns | 0.275 ns | 0.255 ns | `scripts/check_targets.py` | met |
+| Mean insertion delay, `core_clk` at slow | at most 2.6 ns; 2.2 ns for 2.0 to 3.0 | 1.964 ns | 1.968 ns | 2.014 ns | 2.040 ns | 2.192 ns | `scripts/check_targets.py` | met |
+| SRAM clock lead | 0.3 to 0.8 ns ahead of the register mean | 0.407 to 0.558 ns | 0.411 to 0.562 ns | 0.439 to 0.547 ns | 0.407 to 0.471 ns | 0.477 to 0.562 ns | `scripts/check_targets.py` | met |
+| Clock-pin slew at typical | at most 150 ps | 63.9 ps | 64.0 ps | 48.7 ps | 116.3 ps | 107.9 ps | sign-off clocks | met |
 | Slew, capacitance and fanout | within Liberty and SDC | 0 pins over | 0 pins over | 0 pins over | 0 pins over | 0 pins over | sign-off electrical | met |
 | Antennas | no violation | 0 nets | 0 nets | 0 nets | 0 nets | 0 nets | sign-off antenna | met |
 | DRC, LVS | clean | 0 DRC errors (main rules, not density), LVS clean | same | same | same | same | sign-off drc and lvs | met |
-| Static IR drop | at most 3% per rail | VDD 0.120%, VSS 0.158%, straps held ideal | VDD 0.122%, VSS 0.158%, fed at the chip's TopVia2 crossings | VDD 0.16% (1.97 mV), VSS 0.21% (2.52 mV), same feed points | VDD 0.11% (1.36 mV), VSS 0.38% (4.62 mV), same feed points | VDD 0.23% (2.75 mV), VSS 0.24% (2.90 mV), the chip's TopVia2 crossings over the new outline | sign-off ir | met |
-| Power, workload run | reported; at most 70.79 mW for 2.1 and 3.0 | 70.70 mW (clock 13.57 mW, SRAMs 28.53 mW) | 70.79 mW (clock 13.60 mW, SRAMs 28.53 mW) | 75.72 mW (clock 14.09 mW, SRAMs 30.52 mW) | 68.17 mW (clock 9.66 mW, SRAMs 30.52 mW, cells 37.65 mW) | 70.03 mW (clock 11.24 mW, SRAMs 30.53 mW, cells 39.49 mW) | sign-off power | reported; 2.1 and 3.0 met |
+| Static IR drop | at most 3% per rail | VDD 0.120%, VSS 0.158%, straps held ideal | VDD 0.122%, VSS 0.158%, fed at the chip's TopVia2 crossings | VDD 0.16% (1.97 mV), VSS 0.21% (2.52 mV), same feed points | VDD 0.11% (1.36 mV), VSS 0.38% (4.62 mV), same feed points | VDD 0.23% (2.80 mV), VSS 0.25% (2.96 mV), the chip's TopVia2 crossings over the new outline | sign-off ir | met |
+| Power, workload run | reported; at most 70.79 mW for 2.1 and 3.0 | 70.70 mW (clock 13.57 mW, SRAMs 28.53 mW) | 70.79 mW (clock 13.60 mW, SRAMs 28.53 mW) | 75.72 mW (clock 14.09 mW, SRAMs 30.52 mW) | 68.17 mW (clock 9.66 mW, SRAMs 30.52 mW, cells 37.65 mW) | 69.93 mW (clock 11.26 mW, SRAMs 30.53 mW, cells 39.40 mW) | sign-off power | reported; 2.1 and 3.0 met |
 | Outline | 1.4:1, 53% start utilization, die 2,178,000 to 2,178,500 um2; at most 1,742,600 um2 for 3.0 | 1,746.24 x 1,247.40 um (2,178,260 um2), 53.0% | same die and floorplan, 53.0% | same die (given), 53.1% | same die (given), 53.5% | 1,560.96 x 1,115.10 um (1,740,626 um2), 67.2% | sign-off goals, `scripts/check_floorplan.py` | met |
 | Pin edges, routing layers | per group; signals Metal1 to Metal5 | as specified | unchanged | as specified | as specified | as specified | `scripts/check_targets.py`, `scripts/check_floorplan.py` | met |
-| Scan | full scan, chains flushed | 8 chains flushed | 8 chains flushed | 8 chains (6 x 494, 490, 41) flushed | 8 chains (6 x 494, 492, 41) flushed | 8 chains (6 x 494, 492, 41) flushed | `scripts/scan_shift_sim.py` | met |
-| Four-state after reset | no unknown control output | none | none | none | none | none (release 2.1's sources) | `scripts/four_state_sim.py` | met |
-| Size | about 30,000 cells (U from 16 to 32) | 19,693 logic cells at U = 32 | 19,805 | 19,805 (25,928 placed) | 20,734 (27,427 placed) | 20,734 (27,272 placed) | sign-off size | U at the range's end |
-| Coverage | 90% of lines and branches | 99.74%, 99.34% | 99.75%, 99.38% | 99.75%, 99.38% | 99.76%, 99.38% | 99.76%, 99.38% | sign-off coverage | met |
+| Scan | full scan, chains flushed | 8 chains flushed | 8 chains flushed | 8 chains (6 x 494, 490, 41) flushed | 8 chains (6 x 494, 492, 41) flushed | 8 chains (7 x 494, 42) flushed | `scripts/scan_shift_sim.py` | met |
+| Four-state after reset | no unknown control output | none | none | none | none | none (release 3.0's sources) | `scripts/four_state_sim.py` | met |
+| Size | about 30,000 cells (U from 16 to 32) | 19,693 logic cells at U = 32 | 19,805 | 19,805 (25,928 placed) | 20,734 (27,427 placed) | 20,720 (26,979 placed) | sign-off size | U at the range's end |
+| Coverage | 90% of lines and branches | 99.74%, 99.34% | 99.75%, 99.38% | 99.75%, 99.38% | 99.76%, 99.38% | 99.76%, 99.39% | sign-off coverage | met |
 | Mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants | met |
 | ECO bounds (specification, section 14.3) | moved 0, removed 0, added at most 100, rerouted at most 300 |  | 0, 0, 68, 174 | not an ECO | not an ECO | not an ECO | sign-off frozen and goals | met |
 
@@ -74,36 +74,42 @@ e0badfd (run 17, release check run 18), 009eaaa (run 20, check run 21),
 a347e77 (run 26, checks runs 27 and 28) and e7da466 (run 35).
 
 Release 3.0, the compact derivative (specification, section 17), is
-signed off at commit 94ce210. Run 47, a clean clone beside the locked
-limits at commit fd533ee, built all five configurations, and run 48 is
-that clone pulled to commit 9546f24, whose only change to a stage was the
-ECO's stop: each stage compares its inputs by content, so synthesis to
-detailed routing were up to date and every ECO stage and all after it
-ran at 9546f24. Releases 1.0, 1.1, 2.0 and 2.1 ended `SIGNOFF PASS`
-with 30, 31, 30 and 30 checks and the final DEFs of runs 26 and 35. Release 3.0's build met
-every target of `scripts/check_targets.py` (skew 0.212 ns, loop
-+0.247 ns at slow), and its sign-off failed only on the stale rows of
-`tb/pending` and on the old views. With its views committed and the list
-emptied (commit 94ce210), `make compact-signoff` on the same build
+signed off at commit a59cb32 with the register ring's reset crossings
+mended (specification, section 17.13). Run 49, one clean checkout beside
+the locked limits, built it with `make compact-signoff` from an empty
+build folder; its last code change is commit c20abab, after which every
+stage ran again in that folder. Its build met every target of
+`scripts/check_targets.py` (skew 0.255 ns, mean insertion 2.192 ns, loop
++0.299 ns at slow) and the scan shift and four-state simulations, and its
+sign-off failed only on the views of run 48. With run 49's views
+committed (commit a59cb32), `make compact-signoff` on the same build
 ended `SIGNOFF PASS cloncurry_sova_compact: 30 passed; not applicable:
-frozen, levels, faults, record`, and its release check ended `SIGNOFF
-PASS cloncurry_sova_compact: 31 passed; not applicable: frozen, levels,
-faults`. Workload power is 70.03 mW against the limit
-of 70.79 mW. The runs' records give the figures.
+frozen, levels, faults, record`, and its release check at commit 133a3d2
+ended `SIGNOFF PASS cloncurry_sova_compact: 31 passed; not applicable: frozen, levels, faults`. Workload power is 69.93 mW against the
+limit of 70.79 mW. Releases 1.0 to 2.1 keep the reset-domain fault of
+the register ring (doc/releases.rst, section 7); they were not rebuilt in
+run 49. The runs' records give the figures.
 
 ## Open items
 
-- Release 3.0's runs 47 and 48 were one clean checkout pulled from
-  commit fd533ee to 9546f24 before its ECO stages ran again; a single
-  clean build at one commit from synthesis to sign-off has not been run
-  for it. Its power margin is 0.76 mW.
+- Release 3.0's run 49 was not one commit from first stage to last. Its
+  ECO crashed twice in its second round, and the two flow changes that
+  followed (commits 3accdd3 and c20abab) made every stage run again in
+  the same build folder at c20abab, and sign-off ran at a59cb32 with
+  the views committed. The detailed placer did not repeat its first
+  build exactly (run 49's record). Its power margin is 0.86 mW, and its
+  mean insertion is 8 ps under its target.
+- Releases 1.0 to 2.1 keep the register ring's reset-domain fault, and
+  the reset-crossing check on release 3.0 is a register-level simulation
+  with a hand-kept list of signals, since sign-off does not judge
+  reset-domain crossings.
 - Setup margin in function mode is thin (+0.064 to +0.123 ns), and the
-  kit's newer Liberty reads it negative for releases 2.0 to 3.0, and
-  release 3.0's loop at -0.039 ns.
+  kit's newer Liberty reads it negative for releases 2.0 to 3.0 (release
+  3.0 -0.093 ns), while release 3.0's loop stays at +0.073 ns with it.
 - Density is outside sign-off's DRC, and the block has no fill, so the
   chip's fill must cover its area.
-- The block has 19,805 logic cells at U = 32 (releases 2.1 and 3.0
-  20,734), short of the planned 30,000.
+- The block has 19,805 logic cells at U = 32 (release 2.1 20,734,
+  release 3.0 20,720), short of the planned 30,000.
 - The other known weaknesses are listed in doc/releases.rst, section 7.
   None is a sign-off miss.
 
