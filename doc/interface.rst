@@ -598,8 +598,8 @@ clears at F3, when the node first sees the core in reset, and a transfer
 then waits until R5. The capture handshake is not cleared by a core reset,
 and a pending capture is copied once the core runs again. The node reads
 the core reset only through ``u_core_ready_sync``, so an access decided at
-F1 or F2 is decided as if the core ran. In releases 1.0 to 2.1 both ends of each handshake clear at once when
-``core_rst_n`` falls.
+F1 or F2 is decided as if the core ran. In releases 1.0 to 2.1 both ends
+of each handshake clear at once when ``core_rst_n`` falls.
 
 The effect of a core reset alone is listed in the following table.
 

@@ -404,7 +404,8 @@ section 8.
      - cleared
      - keep counting
    * - Counter hold registers
-     - unchanged (no reset)
+     - unchanged (no reset); in release 3.0 a capture that met the reset
+       is copied once the core runs again (section 17.13)
      - unchanged (no reset)
    * - Applied largest flip set
      - 3 until the resent CONTROL value is applied
