@@ -135,9 +135,8 @@ register-ring unit bench on release 3.0's sources and again on release
 2.1's ring node, where its reset-crossing check must fail. Release 3.0's
 flow through placement takes the place of release 2.0's, which differs
 from release 2.1's only in settings. A clean run of
-`.ci/run` with an empty `HOME` passed in 20 minutes at commit 27aa14e,
-and in 26 minutes at commit 7d85657 at a lower priority beside four
-sign-off runs.
+`.ci/run` with an empty `HOME` passed in 15 minutes at commit 561d864,
+whose later commits change documents only.
 
     make              # synthesis to placement and its picture
     make views        # every stage to GDS, then the hand-off views and their check
