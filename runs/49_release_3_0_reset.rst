@@ -60,7 +60,8 @@ Results
 -------
 
 The ECO met setup, hold, slew, capacitance, the skew and the loop's margin
-in three rounds, in three sessions::
+in three rounds, each in a session of its own, and a fourth session read
+the result and stopped::
 
     eco_in1  setup WNS -0.811 ns  TNS -2.95 ns  acs_loop -0.140 ns  hold WNS 0.009 ns
     ECO: eco_in1 register skew 0.366 ns at slow
