@@ -371,7 +371,9 @@ ended ``SIGNOFF PASS cloncurry_sova_compact: 30 passed`` at commit
 a59cb32, and the release check at commit 133a3d2 ended ``SIGNOFF PASS
 cloncurry_sova_compact: 31 passed; not applicable: frozen, levels,
 faults``. Its views, from run 49, are committed in
-``views/3.0/``. It is built by
+``views/3.0/``. Run 50, a clean clone at commit cedad98, rebuilt releases
+1.0, 2.0 and 2.1 after the ECO script's change, with the final DEFs of
+runs 17, 26 and 35 and ``SIGNOFF PASS`` on each. It is built by
 
     make compact-signoff   # the release from its sources, its own checks and the full sign-off run
 

@@ -136,10 +136,21 @@ enables (``step_address`` to ``bank_enable[1]``, -1.056 ns after the
 global route's repair), which the ECO repaired in its first round. The
 mean insertion is 8 ps under its target of 2.2 ns.
 
-Not run
--------
+Run 50: releases 1.0, 2.0 and 2.1 again
+----------------------------------------
 
-Releases 1.0 to 2.1 were not rebuilt in this checkout. Their sources and
-every stage before the ECO are unchanged, and their ECO stages keep one
-session, but the ECO script itself changed, so their ECO stages would run
-again in a fresh build.
+The ECO script changed for release 3.0 behind a setting, but it is an
+input of every release's ECO stage. Run 50, a clean clone at commit
+cedad98 beside the locked limits, rebuilt release 1.0 with ``make
+signoff``, release 2.1 with ``make lp-signoff`` beside it, and then
+release 2.0 with ``make grade-signoff``. Their routed figures repeated
+runs 17, 26 and 35 exactly (release 1.0 -0.818 ns, release 2.1
+-2.122 ns routed), their final DEFs equal those runs' (MD5
+``6da954e2...``, ``b0b671f1...`` and ``511f6255...``), and each ended::
+
+    SIGNOFF PASS cloncurry_sova: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS cloncurry_sova_150: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS cloncurry_sova_150_lp: 30 passed; not applicable: frozen, levels, faults, record
+
+with ``runs/signoff.csv`` unchanged. Release 1.1, whose ECO is its own
+script on release 1.0's database, was not rebuilt.

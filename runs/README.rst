@@ -153,6 +153,7 @@ Run   Stage and change             Parasitics     WNS ns    TNS ns    Hold ns   
 49    3.0 ECO crashed (signal 11)  extracted      n/a       n/a       n/a       n/a       n/a    n/a        49
 49    3.0 ECO, 3 rounds, sessions  extracted      0.085     0.00      0.052     0         0      n/a        49
 49    3.0 sign-off                 sign-off       0.085     0.00      0.052     0         0      451,280    49
+50    1.0, 2.0, 2.1 rebuilt equal  sign-off       as 17/26  as 17/26  as 17/26  0         0      as 17/26   49
 ====  ===========================  =============  ========  ========  ========  ========  =====  =========  ==========
 
 Records:
@@ -242,9 +243,10 @@ Records:
 * ``47_release_3_0.rst``: runs 47 and 48, the five configurations from one
   clean checkout, release 3.0 signed off, and its families and figures
   against release 2.1.
-* ``49_release_3_0_reset.rst``: release 3.0 with the register ring's reset
-  crossings mended, the ECO's crash in its second round and the session
-  per round that followed, and its figures against run 48.
+* ``49_release_3_0_reset.rst``: runs 49 and 50, release 3.0 with the
+  register ring's reset crossings mended, the ECO's crash in its second
+  round and the session per round that followed, its figures against run
+  48, and releases 1.0, 2.0 and 2.1 rebuilt equal after the change.
 
 Pictures: ``place_baseline.png`` (placement before the fences),
 ``place_fenced.png`` (after) and ``route_final.png`` (run 11 after the ECO,

@@ -87,8 +87,10 @@ ended `SIGNOFF PASS cloncurry_sova_compact: 30 passed; not applicable:
 frozen, levels, faults, record`, and its release check at commit 133a3d2
 ended `SIGNOFF PASS cloncurry_sova_compact: 31 passed; not applicable: frozen, levels, faults`. Workload power is 69.93 mW against the
 limit of 70.79 mW. Releases 1.0 to 2.1 keep the reset-domain fault of
-the register ring (doc/releases.rst, section 7); they were not rebuilt in
-run 49. The runs' records give the figures.
+the register ring (doc/releases.rst, section 7). Run 50, a clean clone at
+commit cedad98, rebuilt releases 1.0, 2.0 and 2.1 after the ECO script's
+change with the same final DEFs and `SIGNOFF PASS` (30 checks each);
+release 1.1 was not rebuilt. The runs' records give the figures.
 
 ## Open items
 
