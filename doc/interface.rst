@@ -397,9 +397,11 @@ CONFIG_APPLIED reads 0 while CORE_RESET is 1 and at the first three
 ``ring_clk`` edges after a CONTROL write's decision edge. It reads 1 at
 every decision edge more than 3 ``ring_clk`` periods after the configuration
 is applied (sections 3, 6.5, 8.1 and 10.3), unless a later write or reset
-has made a transfer wait. In releases 1.0 to 2.1 CONFIG_APPLIED reads 0 from
-the fall of ``core_rst_n`` on, at F1 and F2 as well, and CAPTURE_PENDING
-reads 0 from that fall until the next request.
+has made a transfer wait. In release 3.0 it reads at F1 and F2 (section
+8.2) as it would without the core reset, also where ``core_rst_n`` has risen
+by then. In releases 1.0 to 2.1 CONFIG_APPLIED reads 0 from the fall of
+``core_rst_n`` on, at F1 and F2 as well, and CAPTURE_PENDING reads 0 from
+that fall until the next request.
 
 6.4 Capture and held counters
 -----------------------------
@@ -610,9 +612,13 @@ Ring node, ring ports          unaffected; frames for other nodes pass
 CONTROL, IDENTITY              unaffected and accessible
 STATUS                         CORE_RESET 1 from F3 to R4; CAPTURE_PENDING
                                0 from F3 to R4; CONFIG_APPLIED 0 from F3
-                               until the configuration has been sent again
+                               until the configuration has been sent again;
+                               in releases 1.0 to 2.1 CAPTURE_PENDING and
+                               CONFIG_APPLIED both 0 from the fall of
+                               ``core_rst_n``
 CAPTURE, held counter reads    refused from F3 to R4
-Capture request                copied once the core runs again (section 7)
+Capture request                copied once the core runs again (section 7);
+                               in releases 1.0 to 2.1 cancelled
 Counters                       cleared; count again from E3
 Hold registers                 unchanged, except by a capture that waited
                                for the reset or one that it cut (section 7)

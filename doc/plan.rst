@@ -404,8 +404,8 @@ section 8.
      - cleared
      - keep counting
    * - Counter hold registers
-     - unchanged (no reset); in release 3.0 a capture that met the reset
-       is copied once the core runs again (section 17.13)
+     - unchanged (no reset), except by a capture request that the reset
+       meets (row "Capture request in flight")
      - unchanged (no reset)
    * - Applied largest flip set
      - 3 until the resent CONTROL value is applied
@@ -417,10 +417,13 @@ section 8.
      - unchanged and accessible
      - 3
    * - STATUS register
-     - core-in-reset bit set; capture-pending bit cleared
+     - core-in-reset bit set; capture-pending bit cleared, in release 3.0
+       only while the node sees the core in reset (F3 to R4, interface
+       document, section 8.2)
      - capture-pending bit cleared
    * - Capture request in flight
-     - cancelled
+     - cancelled; in release 3.0 copied once the core runs again
+       (section 17.13)
      - cancelled
    * - Configuration transfer in flight
      - abandoned; the whole configuration is sent again
