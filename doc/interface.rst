@@ -423,9 +423,10 @@ counted after the copy and appears in the next capture. The acknowledge
 returns to the ring after the copy, and CAPTURE_PENDING reads 1 at the two
 ``ring_clk`` edges after the request's decision edge and 0 at every decision
 edge more than 3 ``ring_clk`` periods plus 4 ``core_clk`` periods after it
-(3 ``core_clk`` periods in releases 1.0 to 2.1). A request that meets a core
-reset is copied once the core runs again (section 7). A counter read
-answered busy is repeated.
+(3 ``core_clk`` periods in releases 1.0 to 2.1). In release 3.0 a request
+that meets a core reset is copied once the core runs again, and in releases
+1.0 to 2.1 it is cancelled (section 7). A counter read answered busy is
+repeated.
 
 Hold registers have no reset and change only at a copy edge. A counter read
 returns the value held at its decision edge, so the low and high bytes of a
